@@ -1122,6 +1122,7 @@ module vvp_tb;
   bit       bf_clear_request [LANES];
   bit       lane_hold [LANES];
   bit       bf_flush_pending [LANES];
+  realtime  bf_flush_time [LANES];
   bit       bf_ready_rose [LANES];
   int       flushed_words [LANES];
   int       bf_gap_percent = 0;
@@ -1195,7 +1196,10 @@ module vvp_tb;
           accept_word(k, bf_offered[k]);
         bf_offer_valid[k] = 1'b0;
       end
-      if (!bf_ready[k])
+      // The flush window ends at the first low ready once the reset has had
+      // its three edges to close the port; a low ready inside the window
+      // (a full FIFO) ends nothing, since ready may rise again within it.
+      if (!bf_ready[k] && $realtime - bf_flush_time[k] >= 3.0 * bf_period_ns + 1.0)
         bf_flush_pending[k] = 1'b0;
       else if (!bf_flush_pending[k])
         bf_ready_rose[k] = 1'b1;
@@ -1651,6 +1655,7 @@ module vvp_tb;
   function automatic void expect_bf_flush();
     for (int k = 0; k < LANES; k++) begin
       bf_flush_pending[k] = 1'b1;
+      bf_flush_time[k] = $realtime;
       bf_ready_rose[k] = 1'b0;
     end
   endfunction
