@@ -53,16 +53,30 @@ check: lane-check top-check
 # Every level to GDS, the sign-off command on the lane and then the top, in
 # both modes at every corner, and the project's own checks. Each run keeps
 # its report in build/signoff/LEVEL. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. A failed check does not stop the others, and the target
-# fails at the end if any did.
+# runs/signoff.csv. The partition's run starts once it is routed, beside the
+# top's flow; the top's run waits for the partition's report, which its
+# 'levels' check reads; the own checks run beside the top's. A failed check
+# does not stop the others, and the target fails at the end if any did.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS = build/signoff/status
 
-signoff: lane-abstract top-final
-	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j 3 signoff-steps
+	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
+	    echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls)"; exit 1; fi
+
+.PHONY: signoff-steps signoff-lane-step signoff-top-step own-checks-step
+signoff-steps: signoff-lane-step signoff-top-step own-checks-step
+
+signoff-lane-step: lane-final lane-abstract
+	$(MAKE) signoff-lane || touch $(SIGNOFF_STATUS)/signoff-lane.failed
+
+signoff-top-step: top-final signoff-lane-step
+	$(MAKE) signoff-top || touch $(SIGNOFF_STATUS)/signoff-top.failed
+
+own-checks-step: top-final lane-final
+	$(MAKE) -k own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vvp_lane.toml -j $(JOBS) --out build/signoff/vvp_lane $(SIGNOFF_FLAGS)

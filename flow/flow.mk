@@ -11,7 +11,7 @@ FLOW_BUILD := $(VVP_ROOT)/build/flow
 FLOW_STAMP := $(FLOW_BUILD)/stamps
 ORFS_CORES ?= 8
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=base
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=base
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp_lane/config.mk WORK_HOME=$(FLOW_BUILD)/vvp_lane
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp
 

@@ -145,10 +145,13 @@ place_fixed $table_name $table $table_x [expr {$spine_bottom + 3.78}] MX
 
 # The table's wells reach its west and east edges, and a cell row abutting
 # them breaks the PDK's NWell and buried-layer spacing (NW.b1, NBL.c,
-# NBL.d). Placement blockages of ten sites keep the rows clear.
+# NBL.d). Placement blockages of ten sites keep the rows clear. They reach
+# one row past the macro at both ends, since a blockage of the macro's
+# height left the row at its corner, which broke NW.b1 (run P9).
 set table_height [expr {[[$table getMaster] getHeight] / double($dbu)}]
 set table_y [expr {$spine_bottom + 3.78}]
 foreach {x0 x1} [list [expr {$table_x - 4.80}] $table_x \
         [expr {$table_x + $table_width}] [expr {$table_x + $table_width + 4.80}]] {
-    create_blockage -region [list $x0 $table_y $x1 [expr {$table_y + $table_height}]]
+    create_blockage -region [list $x0 [expr {$table_y - 3.78}] \
+        $x1 [expr {$table_y + $table_height + 3.78}]]
 }

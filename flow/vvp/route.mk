@@ -18,6 +18,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 100 -sink_clustering_size 8 \
                   -no_insertion_delay
 
+# Sign-off read hold 0.026 ns short at 5 input-FIFO endpoints at the fast
+# corner after a repair to 0.05 ns on placement parasitics (run P9), so the
+# top repairs hold to 0.1 ns, as the partition does.
+export HOLD_SLACK_MARGIN = 0.1
+
 # Global-route capacity of the top (fastroute.tcl here, not the shared one)
 export FASTROUTE_TCL = $(FLOW_DIR)/vvp/fastroute.tcl
 
