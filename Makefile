@@ -86,6 +86,11 @@ signoff-top:
 
 own-checks: sim checks
 
+# Small layout pictures of both routed levels for runs/ (committed)
+.PHONY: pictures
+pictures: lane-final top-final
+	bash scripts/layout_pictures.sh
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

@@ -129,6 +129,37 @@ figures of the routed lane are sign-off's, at every corner.
      - 90% with partitions
      - 34,182 before routing
 
+   * - P10
+     - ``vvp_lane``
+     - clean ``make signoff``, full sign-off
+     - +0.566 (sign-off, slow)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0
+     - 50.6%
+     - 12,938
+   * - P10
+     - ``vvp``
+     - clean ``make signoff``, full sign-off
+     - +0.275 (sign-off, slow)
+     - 0
+     - -0.122 (sign-off, slow, 1 endpoint); -0.085 (fast, 30)
+     - 0
+     - 0
+     - 91.9% with partitions
+     - 35,023 (86,775 with partitions)
+   * - P11
+     - ``vvp_lane``
+     - from the clock tree, full sign-off: SIGNOFF PASS
+     - +0.574 (sign-off, slow)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 50.6%
+     - 12,939
+
 2. Records
 ==========
 
@@ -138,3 +169,4 @@ figures of the routed lane are sign-off's, at every corner.
 * P4 to P7: lane routed and signed off in full (``p4_lane_routed.rst``)
 * P8: top clock plan and global route (``p8_top_clock_route.rst``)
 * P9: top routed and signed off in full (``p9_top_signoff.rst``)
+* P10 and P11: clean sign-off of both levels, the partition again (``p10_clean_signoff.rst``)

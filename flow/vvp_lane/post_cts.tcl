@@ -5,9 +5,10 @@
 # The port registers sit at the pin corner, where one tree for registers
 # and SRAMs reaches some of them up to 0.56 ns before the others, and
 # sign-off holds port registers to 0.5 ns of their mean. Each register more
-# than 0.2 ns early gets clock buffers in front of its clock pin until it is
-# within 0.2 ns. At 0.3 ns on placement parasitics, one register read
-# 0.564 ns early on the routed partition (run P7).
+# than 0.1 ns early gets clock buffers in front of its clock pin until it is
+# within 0.1 ns. The one register that sign-off read 0.56 ns early on the
+# routed partition (runs P7 and P10) was 0.125 ns early on placement
+# parasitics, under the earlier thresholds of 0.3 and 0.2 ns.
 set ::clock_tree_built 1
 read_sdc $::env(VVP_SDC)
 estimate_parasitics -placement
@@ -35,7 +36,7 @@ set mean [port_arrivals $port_pins]
 set delayed 0
 foreach pin $port_pins {
     set stage 0
-    while {[get_property $pin arrival_max_rise] < $mean - 0.2 && $stage < 6} {
+    while {[get_property $pin arrival_max_rise] < $mean - 0.1 && $stage < 6} {
         incr stage
         incr delayed
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
@@ -45,7 +46,7 @@ foreach pin $port_pins {
 }
 set early 0
 foreach pin $port_pins {
-    if {[get_property $pin arrival_max_rise] < $mean - 0.2} {
+    if {[get_property $pin arrival_max_rise] < $mean - 0.1} {
         incr early
     }
 }

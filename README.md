@@ -9,19 +9,25 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P9](runs/vvp_routed.png)
+![Routed top level, run P10](runs/vvp_routed.png)
 
-![Routed lane partition, run P7](runs/vvp_lane_routed.png)
+![Routed lane partition, run P10](runs/vvp_lane_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-full `signoff` run in both modes at three corners (runs P7 and P9). The lane
-passes every check but the skew of one port register (0.564 ns against
-0.5 ns) and the record of its figures. The top passes bench, coverage,
-mutants, equivalence, LVS, IR drop, routing and antennas, and misses on
-slew, capacitance and fanout at a few pins, hold by 0.026 ns at 5
-endpoints, `bf_clk` port-register skew and clock slew, and one gate-level
-run from one random start. Every miss stands in `signoff/pending` with its
-figure and cause, and the record of run P9 gives the rest.
+**Status: not signed off.** Run P10 is one `make signoff` from a clean
+clone: both levels from RTL to GDS, the `signoff` command on each in both
+modes at three corners, and the own checks (record in
+[runs/](runs/runs.rst)). The lane partition then passed in run P11
+(**SIGNOFF PASS vvp_lane**) once its port-register step was tightened; the
+top of run P10 was built on the P10 lane. The top passes bench, coverage,
+mutants, gate-level simulation, equivalence, crossings, LVS, DRC, IR drop,
+routing and antennas, and misses hold by up to 0.122 ns (1 to 30 endpoints
+a corner), slew and capacitance at 9 pins, `bf_clk` port-register skew and
+FIFO storage clock slew. Each miss stands in `signoff/pending` with its
+figure and cause.
+
+**RTL freeze.** The RTL is frozen at commit `1e93eb7`, and run P10 was
+built from it unchanged. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets
 
@@ -31,22 +37,22 @@ far. Each figure names the run or check that produced it (runs are recorded in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup and hold met at all three corners, both modes | sign-off of run P7, `slack` 39 of 39 |
-| Core clock, top | 8.695 ns (115 MHz) | setup met at all corners; hold -0.026 ns at 5 endpoints (fast) | sign-off of run P9, `slack` |
-| Timing across the levels | met | setup +0.628 ns slow, hold -0.048 ns fast (+0.173 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P9 |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.574 ns, hold +0.051 ns, all corners, both modes | sign-off of run P11, `slack` |
+| Core clock, top | 8.695 ns (115 MHz) | setup +0.275 ns; hold -0.122 ns slow (1 endpoint), -0.085 ns fast (30), missed | sign-off of run P10, `slack` |
+| Timing across the levels | met | setup +0.616 ns slow, hold -0.098 ns fast inside the top (+0.174 ns across partitions), missed | `make flat-timing-slow`, `flat-timing-fast`, run P10 |
 | Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc` check |
 | Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained` |
-| Utilization per partition | 52% | 50.6% routed | `make floorplan-figures`, run P9 |
+| Utilization per partition | 52% | 50.6% routed | `make floorplan-figures`, run P10 |
 | Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make top-check` |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P9 |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 1.95 to 3.08 ns (top 0.79, partition 2.26); skew 1.133 ns, missed | `make clock-tree-check`, run P9 |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.93% + 0.71%, VSS 0.76% + 0.39%, VDDA 0.01% | `make ir-split`, sign-off `ir` of runs P7 and P9 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P10 |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 1.94 to 3.09 ns (top 0.80, partition 2.26); skew 1.145 ns, missed (1.100 ns inside a partition, share 0.3) | `make clock-tree-check`, run P10 |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.67% + 0.71%, VSS 0.72% + 0.39%, VDDA 0.01% | `make ir-split`, sign-off `ir` of run P10 |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles` |
 | Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples, both levels | bench run `throughput`, figures `bench_lane_lost_cycles_per_retire`, `bench_short_row_lost_cycles_per_retire` |
 | Frame-end cost | 1,250 core cycles | 1,171 (top), 1,172 (lane) | bench run `frame_end`, figure `bench_frame_end_cycles` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (lane) | sign-off `mutants`, seed 1 |
-| Coverage | 90% of lines and branches | lines 100%, branches 98.6% (top), 98.8% (lane) | sign-off `coverage` |
-| Placed cells | about 73,000 | 76,833 | run P2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (lane) | sign-off `mutants` of run P10 |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.7% (top), 99.4% (lane) | sign-off `coverage` of run P10 |
+| Placed cells | about 73,000 | 86,775 (35,023 top, 12,938 a partition) | sign-off `placement` of run P10 |
 
 ## Own checks
 
@@ -94,7 +100,8 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make lane-place`, `make top-place` | flow through placement, rerun when input contents change |
 | `make check` | floorplan and scan check of both placed levels |
 | `make early` | `signoff --early` on the placed lane and the synthesized top |
-| `make signoff` | both levels to GDS, `signoff` on the lane and then the top, and the own checks |
+| `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow) and then the top, and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make pictures` | the small layout pictures of both routed levels in `runs/` |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC for each mode) |
 
 `build/` holds every generated file and is never committed.
