@@ -22,13 +22,86 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# Sign-off's own extraction of the routed level, one file a corner, when
+# VVP_ECO_SPEF_DIR names a sign-off run's parasitics folder. The router's
+# estimate alone left hold misses that sign-off saw (run P9).
+if {[info exists ::env(VVP_ECO_SPEF_DIR)] && $::env(VVP_ECO_SPEF_DIR) ne ""} {
+    foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set spef $::env(VVP_ECO_SPEF_DIR)/$file.spef
+        if {![file exists $spef]} {
+            error "eco: $spef not found"
+        }
+        read_spef -corner $corner $spef
+    }
+    puts "eco: sign-off parasitics from $::env(VVP_ECO_SPEF_DIR)"
+}
+report_worst_slack -min
+
+# Every placed cell is locked through the repairs, so that legalisation
+# moves only the new buffers: with the cells free (run P10's first ECO),
+# it moved some by up to 101 um under their wires, and the router met
+# 16,474 violations and a pin with no access point (DRT-1231).
+set block [ord::get_db_block]
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
 # Slew, capacitance and fanout first, then hold with a margin for the
-# difference between the router's estimate and sign-off's extraction
-repair_design
-repair_timing -hold -hold_margin 0.08 -repair_tns 100
+# difference between the flow's timing and sign-off's
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+# A resized cell is free to move, since it may no longer fit its place
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+            && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 check_placement -verbose
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of every net on a new, resized or moved cell go, so that the
+# router draws them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets on changed cells, $destroyed wires destroyed"
 global_route -end_incremental
+
+# The rerouted nets broke the antenna rule twice in run P9
+repair_antennas -iterations 3
+check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min

@@ -282,15 +282,20 @@ views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-abstract.done
 # ============================================================================
 
 # Last slew, capacitance, fanout and hold repairs on the routed top, in the
-# eco variant, finished by the flow's own report and GDS steps
-TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
-               DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp
+# eco variant, finished by the flow's own report and GDS steps. It times the
+# top on the parasitics of the last sign-off run of the base variant
+# (make signoff-top), which must exist.
+TOP_ECO_SPEF_DIR = $(VVP_ROOT)/build/signoff/vvp/parasitics
+TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
+               DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
+               VVP_ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
 .PHONY: top-eco
 top-eco: $(FLOW_STAMP)/top-eco.done
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(VVP_ROOT)/flow/eco.tcl
+	test -s $(TOP_ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -s $(TOP_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(VVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -164,5 +164,39 @@ report, a review or a failing test, named in its commit message.
 5. Top ECO on Sign-off's Parasitics
 ===================================
 
-See the run table for its state; this section is filled by the ECO's own
-record when it has run.
+The scripted ECO stage (``flow/eco.tcl``, ``make top-eco``) now times the
+routed top on the parasitics of the last sign-off run, one file a corner,
+locks every placed cell but the resized ones through legalisation, and
+repairs antennas before routing. It ran on the routed top of run P10 (in
+that run's build folder, with this script), taking about 30 minutes:
+sign-off's parasitics read hold -0.18 ns before it; ``repair_design``
+resized 8 cells and added 8 buffers, ``repair_timing -hold`` added 15
+buffers for 74 endpoints; detailed routing went from 6,547 violations to 0
+in 7 iterations. A first try with the cells free stopped on a pin with no
+access point (``DRT-1231``) after 16,474 violations, since legalisation had
+moved cells by up to 101 um under their wires; a second stopped in
+legalisation, locked resized cells overlapping their neighbours.
+
+Sign-off on the ECO database (``-D variant=eco``, groups slack, electrical,
+clocks, antenna, routing and LVS; DRC and the rest not run):
+
+=============================  ==================  ==================
+Figure                         P10                 P10 with ECO
+=============================  ==================  ==================
+Setup, slow corner             +0.275 ns           +0.301 ns
+Hold, worst corner             -0.122 ns           +0.050 ns, all met
+Slew misses                    6 pins              0
+Capacitance misses, slow       3 pins              4 pins
+bf_clk port skew, slow         1.021 ns            1.022 ns
+FIFO storage clock slew, typ   219 ps, 130 pins    231 ps, 129 pins
+Antenna                        pass                5 nets over (ratio
+                                                   up to 344)
+Routing, LVS                   pass                1 open net
+                                                   (``lane_in_data[50]``)
+=============================  ==================  ==================
+
+The ECO closes hold and slew, but leaves one partition input net in two
+pieces and five nets over the antenna ratio, so its database is not taken
+as the top's result. The open net is the one whose hold path failed at the
+slow corner; the rerouting of the nets that the repair touched needs a
+check of its own before the next try.

@@ -149,6 +149,16 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 91.9% with partitions
      - 35,023 (86,775 with partitions)
+   * - P10 ECO
+     - ``vvp``
+     - ECO on sign-off's parasitics, partial sign-off; not adopted
+     - +0.301 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, all corners)
+     - 0
+     - not run; 1 open net, 5 antenna nets
+     - 91.9% with partitions
+     - 35,046
    * - P11
      - ``vvp_lane``
      - from the clock tree, full sign-off: SIGNOFF PASS

@@ -23,7 +23,9 @@ mutants, gate-level simulation, equivalence, crossings, LVS, DRC, IR drop,
 routing and antennas, and misses hold by up to 0.122 ns (1 to 30 endpoints
 a corner), slew and capacitance at 9 pins, `bf_clk` port-register skew and
 FIFO storage clock slew. Each miss stands in `signoff/pending` with its
-figure and cause.
+figure and cause. The scripted ECO stage (`make top-eco`) closed hold and
+slew on the P10 top, but left one open net and five antenna nets, so it is
+recorded and not adopted.
 
 **RTL freeze.** The RTL is frozen at commit `1e93eb7`, and run P10 was
 built from it unchanged. A later RTL change needs a reason from a report, a
