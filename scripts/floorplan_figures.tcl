@@ -16,7 +16,7 @@ foreach file [list $lane_odb $top_odb] {
 }
 
 set utilization_target 52.0
-set utilization_window 4.0
+set utilization_window 1.0
 set channel_limit 30.0
 set failures {}
 
@@ -38,10 +38,10 @@ set utilization [expr {100.0 * [rsz::utilization]}]
 set verdict ok
 if {abs($utilization - $utilization_target) > $utilization_window} {
     set verdict outside
-    lappend failures [format "utilization %.1f%% outside %.0f%% +- %.0f" $utilization \
+    lappend failures [format "utilization %.1f%% outside %.0f%% +- %.1f" $utilization \
         $utilization_target $utilization_window]
 }
-puts [format "  %-40s %8.1f%%  target %.0f%% +- %.0f  %s" "vvp_lane utilization" $utilization \
+puts [format "  %-40s %8.1f%%  target %.0f%% +- %.1f  %s" "vvp_lane utilization" $utilization \
     $utilization_target $utilization_window $verdict]
 
 # ============================================================================

@@ -85,3 +85,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_lane_lost_cycles_per_retire"
 max = 32
+
+# Outline: the 2:1 die that holds four partitions at 52%, the PLL column and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 8330000

@@ -30,3 +30,8 @@ ir_drop_pct = 1.5                  # half of the 3% VDD and VSS budget; the top 
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline: four 2P 512x32 SRAMs and 238,555 um2 of cells at RTL freeze, at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1640000

@@ -50,8 +50,8 @@ export CORNERS = slow fast
 # ============================================================================
 
 # 4080.00 x 2041.20 um, a 2:1 die of 8500 sites by 540 rows. The core keeps
-# one site and one row of margin, so two lane rows of 884.52 um leave a
-# spine of 2033.64 - 2 * 884.52 = 264.60 um (70 rows).
+# one site and one row of margin, so two lane rows of 861.84 um leave a
+# spine of 2033.64 - 2 * 861.84 = 309.96 um (82 rows).
 export DIE_AREA  = 0 0 4080.00 2041.20
 export CORE_AREA = 1.92 3.78 4078.08 2037.42
 

@@ -33,7 +33,8 @@ proc pins_matching {block patterns} {
 
 # Spine between the two lane rows, as the floorplan places them
 set spine_bottom [expr {int($core_bottom + $lane_height)}]
-set spine_top [expr {int($core_bottom + $lane_height + 264.6)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set spine_top [expr {int($core_top - $lane_height)}]
 
 # Beamformer links west and frame-buffer link east, level with the spine
 set_io_pin_constraint -pin_names [pins_matching $block {bf*}] -region left:$spine_bottom-$spine_top

@@ -41,13 +41,14 @@ export CORNERS = slow fast
 # Floorplan
 # ============================================================================
 
-# 1900.80 x 884.52 um: 3960 sites across and 232 rows of 3.78 um plus one row
-# of margin above and below. Both sizes are whole track pitches (0.48 and
-# 0.42), so the mirrored copies at the top stay on the tracks. Core area
-# 1896.96 x 876.96 = 1.664 mm2 holds the 0.603 mm2 of SRAM and 0.262 mm2 of
-# cells at 52%.
-export DIE_AREA  = 0 0 1900.80 884.52
-export CORE_AREA = 1.92 3.78 1898.88 880.74
+# 1900.80 x 861.84 um = 1,638,185 um2, inside the specification's outline of
+# 1,640,000 um2: 3960 sites across and 226 rows of 3.78 um plus one row of
+# margin above and below. Both sizes are whole track pitches (0.48 and 0.42),
+# so the mirrored copies at the top stay on the tracks. The core, 1896.96 x
+# 854.28 = 1.621 mm2, holds the four SRAMs and the cells of run P10 (0.842
+# mm2 in all) at 52%.
+export DIE_AREA  = 0 0 1900.80 861.84
+export CORE_AREA = 1.92 3.78 1898.88 858.06
 
 export MAKE_TRACKS   = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
