@@ -81,8 +81,10 @@ own-checks-step: top-final lane-final
 signoff-lane:
 	$(SIGNOFF) run signoff/vvp_lane.toml -j $(JOBS) --out build/signoff/vvp_lane $(SIGNOFF_FLAGS)
 
+# The top's run has the machine to itself but for the own checks
+TOP_JOBS ?= 10
 signoff-top:
-	$(SIGNOFF) run signoff/vvp.toml -j $(JOBS) --out build/signoff/vvp $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vvp.toml -j $(TOP_JOBS) --out build/signoff/vvp $(SIGNOFF_FLAGS)
 
 own-checks: sim checks
 

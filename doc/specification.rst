@@ -405,18 +405,46 @@ mode is specified in the interface specification, Section 9.3.
 10. Size
 ========
 
-The estimated sizes and the ``cells`` settings of the sign-off limits are
-given below. The setting is twice the estimate, and the synthesized netlist
-may hold 1.5 times the setting, buffers and ties aside.
+The plan gave about 73,000 placed cells in all. The routed design of run P10
+holds 86,797 cells, fill aside, with ``GAIN_POINTS`` at 32, the smallest
+value that the lane accepts. The planned size is corrected to the measured
+counts below, which are read from the routed databases of run P10 by cell
+kind.
+
+=====================================  ============  ===========  ============
+Cell kind                              ``vvp_lane``  ``vvp``      Placed total
+=====================================  ============  ===========  ============
+flip-flops (scan)                      1,971         6,984        14,868
+tie cells                              2,421         6,788        16,472
+logic                                  5,198         10,617       31,409
+buffers from synthesis and repair      2,166         6,203        14,867
+clock tree buffers                     627           2,419        4,927
+hold buffers                           372           1,302        2,790
+clock gates                            39            165          321
+antenna diodes                         144           545          1,121
+total                                  12,942        35,029       86,797
+=====================================  ============  ===========  ============
+
+The plan did not count three kinds of cell. Every flip-flop of the kit has
+a reset pin, so each storage flip-flop without a reset (FIFO entries, view
+words, table staging) gets a tie cell, about one in five of all cells. The
+boundary diodes that the partitions' abstracts call for, and the hold
+buffers of the routed levels, add 4.5% more. The top holds about twice the
+13,000 cells that the plan gave it, since its five FIFOs are built of
+scan flip-flops with their tie cells and read multiplexers. The design is
+neither padded nor cut to reach the planned figure.
+
+The ``cells`` settings of the sign-off limits stay as below. The setting is
+twice the plan's estimate, and the synthesized netlist may hold 1.5 times
+the setting, buffers and ties aside.
 
 ============  ================  ================  =========================================
-Level         Cells, estimate   ``cells`` limit   Macros
+Level         Cells, plan       ``cells`` limit   Macros
 ============  ================  ================  =========================================
 ``vvp_lane``  15,000            30,000            four 2P 512x32
 ``vvp``       13,000            26,000            one 1P 256x64, four ``vvp_lane``, PLL
-placed total  73,000                              17 SRAMs
 ============  ================  ================  =========================================
 
 ``GAIN_POINTS`` is the sizing parameter. The lane works with any value from
-32 to 128, and its RTL default is 64. It is set after the first synthesis to
-bring the placed total nearest 73,000.
+32 to 128, and its RTL default is 64. The plan set it after the first
+synthesis to bring the placed total nearest 73,000, and it stands at 32.

@@ -79,11 +79,15 @@ TOP_SYNTH_INPUTS = $(FLOW_STAMP)/lane-abstract.inputs \
                    $(VVP_ROOT)/flow/synchronizers.tcl
 TOP_FLOORPLAN_INPUTS = $(FLOW_STAMP)/top-synth.inputs $(FLOW_SHARED) \
                        $(VVP_ROOT)/flow/vvp/floorplan.tcl \
+                       $(VVP_ROOT)/flow/vvp/regions.tcl \
                        $(VVP_ROOT)/flow/vvp/pins.tcl \
                        $(VVP_ROOT)/flow/vvp/pdn.tcl \
                        $(VVP_ROOT)/flow/vvp/analog_supply.tcl
 TOP_PLACE_INPUTS = $(FLOW_STAMP)/top-floorplan.inputs \
-                   $(VVP_ROOT)/flow/scan_stitch.tcl
+                   $(VVP_ROOT)/flow/scan_stitch.tcl \
+                   $(VVP_ROOT)/flow/vvp/global_place_pre.tcl \
+                   $(VVP_ROOT)/flow/vvp/global_place_post.tcl \
+                   $(VVP_ROOT)/flow/vvp/global_place_stitch.tcl
 TOP_ROUTE_INPUTS = $(FLOW_STAMP)/top-place.inputs \
                    $(VVP_ROOT)/flow/post_cts.tcl \
                    $(VVP_ROOT)/flow/vvp/pre_cts.tcl \

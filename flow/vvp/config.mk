@@ -76,7 +76,13 @@ export PLACE_PINS_ARGS = -min_distance 0.96
 # ============================================================================
 
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vvp/global_place_stitch.tcl
+
+# Logic regions hold the top in the spine (regions.tcl). The placement
+# blockages are lifted while each global placement runs.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/vvp/global_place_pre.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/vvp/global_place_post.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/vvp/global_place_pre.tcl
 
 # Chains 0 to 6 hold bf_clk, 7 to 13 core_clk, 14 fb_clk and 15 ring_clk,
 # as the SDC constrains them. The lanes stitch their own chains.

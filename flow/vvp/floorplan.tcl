@@ -106,6 +106,9 @@ set channels [list \
     [list $lane0_right $y1 $x1 $core_top] \
     [list $x2 $y1 $lane1_left $core_top] \
     [list [expr {[lindex $slots 2 0] + $lane_width}] $core_bottom [lindex $slots 3 0] $spine_bottom]]
+# The column below the halo is kept clear of logic too, so that the top's
+# trees stay in the spine. The PLL's pins reach the spine over it.
+lappend channels [list $lane0_right $north_y $lane1_left $y1]
 foreach channel $channels {
     create_blockage -region $channel
 }
@@ -121,10 +124,11 @@ if {[llength $tables] != 1} {
 lassign [lindex $tables 0] table_name table
 set table_width [expr {[[$table getMaster] getWidth] / double($dbu)}]
 
-# On the south side of the spine, one row above u_lane2, and MX so that its
-# pin edge faces north into the spine where the distributor sits. Its east
-# end stays 14.40 um short of the westmost pin that u_lane2 has on its spine
-# edge, so the table and the pin corner do not compete for tracks.
+# On the south side of the spine, one row above u_lane3, and MX so that its
+# pin edge faces north into the spine where the distributor sits. Its west
+# end stays 14.40 um clear of the eastmost pin that u_lane3 has on its spine
+# edge, so the table and the pin corner do not compete for tracks. East of
+# the pin corners, it leaves the west half of the spine to the input FIFOs.
 set pin_left $lane_width
 foreach mterm [$lane_master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
@@ -138,9 +142,9 @@ foreach mterm [$lane_master getMTerms] {
         }
     }
 }
-set lane2_x [lindex $slots 2 0]
-set table_right [expr {$lane2_x + $pin_left - 14.40}]
-set table_x [expr {floor(($table_right - $table_width) / 0.48) * 0.48}]
+set lane3_x [lindex $slots 3 0]
+set table_left [expr {$lane3_x + $lane_width - $pin_left + 14.40}]
+set table_x [expr {ceil($table_left / 0.48) * 0.48}]
 place_fixed $table_name $table $table_x [expr {$spine_bottom + 3.78}] MX
 
 # The table's wells reach its west and east edges, and a cell row abutting
@@ -155,3 +159,9 @@ foreach {x0 x1} [list [expr {$table_x - 4.80}] $table_x \
     create_blockage -region [list $x0 [expr {$table_y - 3.78}] \
         $x1 [expr {$table_y + $table_height + 3.78}]]
 }
+
+# ============================================================================
+# Logic regions
+# ============================================================================
+
+source $::env(VVP_ROOT)/flow/vvp/regions.tcl

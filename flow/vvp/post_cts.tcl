@@ -86,8 +86,9 @@ foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
         set view_file [open $lib]
         set text [read $view_file]
         close $view_file
-        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree]} {
-            error "post_cts: no max_clock_tree_path in $lib"
+        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree]
+                || ![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree_min]} {
+            error "post_cts: no min and max_clock_tree_path in $lib"
         }
     }
 }
@@ -139,6 +140,304 @@ puts [format "post_cts: %d delay buffers, top registers now at %.3f ns against %
 if {$top_arrival < $target} {
     error "post_cts: the top's tree could not be delayed to the partitions'"
 }
+
+# ----------------------------------------------------------------------------
+# Leaf slew
+# ----------------------------------------------------------------------------
+
+# Run P10 left 130 input-FIFO storage clock pins at 219 ps against
+# sign-off's 150 at the typical corner, behind the weak clock gates. A leaf
+# net with a pin over 0.18 ns at the slow corner gets a strong buffer for
+# all its loads.
+set slow_nets [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $::vvp_lane_clock_pins} {
+        continue
+    }
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        set slew [expr {max($slew, [$vertex slew rise max] * 1e9)}]
+    }
+    if {$slew > 0.18} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set slow_nets [[$iterm getNet] getName] 1
+    }
+}
+set strengthened 0
+foreach net [dict keys $slow_nets] {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    incr strengthened
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -buffer_name clock_leaf_$strengthened -net_name clock_leaf_${strengthened}_net
+}
+estimate_parasitics -placement
+puts "post_cts: $strengthened clock leaf nets over 0.18 ns of slew buffered"
+
+# ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+
+# Rising clock arrival of a pin at the slow corner, in ns
+proc vvp_clock_arrival {pin} {
+    return [expr {[get_property $pin arrival_max_rise]}]
+}
+
+# The tree builder balances gated against free branches coarsely: run P10
+# had the bf_clk port registers 1.02 ns from their mean, and the top's
+# core_clk registers spread over 0.98 ns. The sinks should arrive within
+# the window below the reference (the given percentile of all arrivals, so
+# that one late pin does not set it). Walking down from the clock's source,
+# the first net whose sinks all arrive early gets a chain of buffers ahead
+# of all its loads, which delays its whole branch; sinks that are early on
+# a net whose other loads are not get a chain of their own. Rounds repeat
+# until no sink is early.
+# Buffers, inverters, clock gates and multiplexers carry the clock on
+proc vvp_is_clock_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv|lgcp|slgcp|mux2)_} [[$inst getMaster] getName]]
+}
+
+proc vvp_sink_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Earliest and latest sink arrival below a net, or an empty list
+proc vvp_cone {net} {
+    set name [$net getName]
+    if {[dict exists $::vvp_cones $name]} {
+        return [dict get $::vvp_cones $name]
+    }
+    dict set ::vvp_cones $name {}
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set key [vvp_sink_key $iterm]
+        if {[dict exists $::vvp_arrivals $key]} {
+            lappend times [dict get $::vvp_arrivals $key]
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![vvp_is_clock_cell $inst]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend times {*}[vvp_cone [$output getNet]]
+            }
+        }
+    }
+    set cone {}
+    if {[llength $times]} {
+        set cone [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    dict set ::vvp_cones $name $cone
+    return $cone
+}
+
+# Chain of buffers ahead of the given loads of one net, long enough for
+# the delay in ns
+proc vvp_delay_loads {name iterms delay} {
+    set stages [expr {max(1, int(round($delay / 0.12)))}]
+    set pins {}
+    foreach iterm $iterms {
+        lappend pins [get_pins [vvp_sink_key $iterm]]
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr ::vvp_delay_count
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+            -buffer_name ${name}_delay_$::vvp_delay_count \
+            -net_name ${name}_delay_${::vvp_delay_count}_net
+    }
+}
+
+proc vvp_balance_net {name net low high} {
+    set cone [vvp_cone $net]
+    if {![llength $cone]} {
+        return
+    }
+    lassign $cone earliest latest
+    if {$earliest >= $low} {
+        return
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$latest - $earliest <= $high - $low && $latest < $low + 0.5 * ($high - $low)} {
+        vvp_delay_loads $name $loads [expr {($low + $high) / 2 - ($earliest + $latest) / 2}]
+        return
+    }
+    set early {}
+    set deficit 0.0
+    foreach iterm $loads {
+        set key [vvp_sink_key $iterm]
+        if {[dict exists $::vvp_arrivals $key]} {
+            set arrival [dict get $::vvp_arrivals $key]
+            if {$arrival < $low} {
+                lappend early $iterm
+                set deficit [expr {max($deficit, $low - $arrival)}]
+            }
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![vvp_is_clock_cell $inst]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                vvp_balance_net $name [$output getNet] $low $high
+            }
+        }
+    }
+    if {[llength $early]} {
+        vvp_delay_loads $name $early [expr {$deficit + 0.25 * ($high - $low)}]
+    }
+}
+
+proc vvp_balance_clock_pins {name clock pins window percentile rounds} {
+    set ::vvp_delay_count 0
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    if {[llength [get_ports -quiet [get_full_name $source]]]} {
+        set root [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    } else {
+        set root [[sta::sta_to_db_pin $source] getNet]
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ::vvp_arrivals [dict create]
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [vvp_clock_arrival $pin]
+            dict set ::vvp_arrivals [vvp_sink_key [sta::sta_to_db_pin $pin]] $arrival
+            lappend arrivals $arrival
+        }
+        set sorted [lsort -real $arrivals]
+        set reference [lindex $sorted [expr {int(($percentile / 100.0) * ([llength $sorted] - 1))}]]
+        if {[lindex $sorted 0] >= $reference - $window} {
+            break
+        }
+        set ::vvp_cones [dict create]
+        set before $::vvp_delay_count
+        vvp_balance_net $name $root [expr {$reference - $window}] $reference
+        estimate_parasitics -placement
+        if {$::vvp_delay_count == $before} {
+            break
+        }
+    }
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [vvp_clock_arrival $pin]
+    }
+    set sorted [lsort -real $arrivals]
+    puts [format "post_cts: %s, %d pins from %.3f to %.3f ns, %d delay buffers in %d rounds" \
+        $name [llength $pins] [lindex $sorted 0] [lindex $sorted end] $::vvp_delay_count \
+        [expr {min($round, $rounds)}]]
+}
+
+# Register clock pins of the registers next to the ports that match: the
+# flip-flops reached from an input through logic, and those that drive an
+# output through logic
+proc vvp_is_flop {inst} {
+    return [regexp {^sg13g2_s?d[fl]} [[$inst getMaster] getName]]
+}
+
+proc vvp_port_register_pins {clock pattern} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        set seen [dict create]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} {
+                        continue
+                    }
+                    set input [expr {[$bterm getIoType] eq "INPUT"}]
+                    if {$input != [$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[vvp_is_flop $inst]} {
+                        dict set registers [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] ne "NULL" && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    set found {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[dict exists $registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Port registers of the beamformer and frame-buffer links, held to 0.3 ns
+# against sign-off's 0.5 from their mean
+foreach {clock pattern} {bf_clk bf* fb_clk fb*} {
+    set pins [vvp_port_register_pins $clock $pattern]
+    if {[llength $pins] == 0} {
+        error "post_cts: no $clock port registers found"
+    }
+    vvp_balance_clock_pins ${clock}_port $clock $pins 0.3 100 8
+}
+
+# Every other core_clk register of the top within 0.3 ns of the 98th
+# percentile, the top's share of the core clock skew
+set top_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $::vvp_lane_clock_pins} {
+        lappend top_pins $pin
+    }
+}
+vvp_balance_clock_pins core_clk_leaf core_clk $top_pins 0.25 98 8
+
+# ----------------------------------------------------------------------------
+# Partition trunk delay
+# ----------------------------------------------------------------------------
+
+# Where the top's registers still arrive after the middle of the
+# partitions' window (pin arrival plus the mean of the views' shortest and
+# longest internal tree), the trunk gets buffers ahead of the four
+# partition pins, which moves their registers to the top's.
+set lane_middle [expr {($lane_tree_min + $lane_tree) / 2}]
+set top_arrival [mean_arrival $top_pins]
+set lane_arrival [mean_arrival $lane_pins]
+set trunk_added 0
+while {$top_arrival > $lane_arrival + $lane_middle + 0.05 && $trunk_added < 24} {
+    incr trunk_added
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $lane_pins \
+        -buffer_name lane_clock_delay_$trunk_added -net_name lane_clock_delay_${trunk_added}_net
+    estimate_parasitics -placement
+    set lane_arrival [mean_arrival $lane_pins]
+    set top_arrival [mean_arrival $top_pins]
+}
+puts [format "post_cts: %d partition trunk delay buffers, partition pins %.3f ns, window middle %.3f ns, top registers %.3f ns" \
+    $trunk_added $lane_arrival [expr {$lane_arrival + $lane_middle}] $top_arrival]
 
 detailed_placement
 source $::env(VVP_ROOT)/flow/post_cts.tcl

@@ -31,10 +31,12 @@ export FASTROUTE_TCL = $(FLOW_DIR)/vvp/fastroute.tcl
 # pins are reached on TopMetal1, and sign-off's DRC judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The incremental global route after repair takes no -allow_congestion and
-# stopped on that gcell (GRT-0232), so the top skips the repair there. Setup
-# and hold are repaired after the tree, with 0.34 ns of setup slack left.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global route's parasitics, with the routed clock. Run P8
+# skipped it, since one gcell at the PLL's pin row kept an overflow that the
+# incremental route would not pass (GRT-0232). Run P10 ended global routing
+# with no overflow, and the routing channel beside the halo stays clear of
+# cells since the PLL column is blocked.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The metrics report after global routing had not ended after 12 minutes
 # (its path search meets the test mux ahead of the clock's reference pin).
