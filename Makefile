@@ -15,6 +15,7 @@ all: views
 include flow/flow.mk
 include flow/sim.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Function

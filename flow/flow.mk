@@ -251,33 +251,6 @@ top-report: $(FLOW_STAMP)/top-place.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(VVP_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-# GDS, LEF, Liberty for three corners, netlist, SPEF and standalone SDC of
-# each level, gathered in build/handoff/LEVEL
-HANDOFF = $(VVP_ROOT)/build/handoff
-
-.PHONY: views
-views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-abstract.done
-	for level in vvp_lane vvp; do \
-	    if [ $$level = vvp ]; then results=$(TOP_RESULTS); work=$(FLOW_BUILD)/vvp; orfs="$(TOP_ORFS)"; \
-	    else results=$(LANE_RESULTS); work=$(FLOW_BUILD)/vvp_lane; orfs="$(LANE_ORFS)"; fi; \
-	    mkdir -p $(HANDOFF)/$$level && \
-	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	    cp $$results/$$level.lef $(HANDOFF)/$$level/$$level.lef && \
-	    cp $$work/abstract/$${level}_slow.lib $$work/abstract/$${level}_typ.lib \
-	       $$work/abstract/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
-	    for mode in func shift; do \
-	        $$orfs run RUN_SCRIPT=$(VVP_ROOT)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
-	            HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level || exit 1; \
-	    done; \
-	done
-	ls -l $(HANDOFF)/vvp_lane $(HANDOFF)/vvp
-
-# ============================================================================
 # Top ECO
 # ============================================================================
 

@@ -33,8 +33,8 @@ driver=$checks/$name.driver.tcl
 } > "$driver"
 
 case $tool in
-    openroad) command=(openroad -no_init -no_splash -threads 4 -exit "$driver") ;;
-    sta)      command=(sta -no_init -no_splash -threads 4 -exit "$driver") ;;
+    openroad) command=(openroad -no_init -no_splash -threads "${CHECK_THREADS:-4}" -exit "$driver") ;;
+    sta)      command=(sta -no_init -no_splash -threads "${CHECK_THREADS:-4}" -exit "$driver") ;;
     *)        echo "run_check.sh: unknown tool $tool" >&2; exit 2 ;;
 esac
 if ! command -v "${command[0]}" >/dev/null 2>&1; then

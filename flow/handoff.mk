@@ -1,0 +1,122 @@
+# ============================================================================
+# handoff.mk  Hand-off views for chip integration and their read-back
+# ============================================================================
+
+# 'views' brings both levels up to date and then gathers the views from the
+# results as they stand ('handoff', which never starts a flow stage). The
+# SPEF files are the ones sign-off extracted, so 'make signoff' must have
+# run on the same databases. HANDOFF_RUN names the run in the manifest.
+HANDOFF         = $(VVP_ROOT)/build/handoff
+HANDOFF_RUN     ?= unnamed
+HANDOFF_THREADS ?= 2
+HANDOFF_SIGNOFF = $(VVP_ROOT)/build/signoff
+HANDOFF_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_CHECK    = CHECK_THREADS=$(HANDOFF_THREADS) $(VVP_ROOT)/scripts/run_check.sh
+
+SRAM_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_1P   = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P   = RM_IHPSG13_2P_512x32_c2_bm_bist
+SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+LANE_SLOW_LIBS = $(CELL_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+TOP_SLOW_LIBS  = $(CELL_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(SRAM_KIT)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+                 $(HANDOFF)/vvp_pll/vvp_pll_slow.lib \
+                 $(HANDOFF)/vvp_lane/vvp_lane_slow.lib
+
+.PHONY: views handoff handoff-views handoff-budgets handoff-check handoff-manifest
+
+views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-final.done
+	$(MAKE) --no-print-directory handoff
+
+# ============================================================================
+# Views
+# ============================================================================
+
+handoff:
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-budgets
+	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-views:
+	mkdir -p $(HANDOFF)/vvp $(HANDOFF)/vvp_lane $(HANDOFF)/vvp_pll
+	@for corner in $(SPEF_CORNERS); do for level in vvp vvp_lane; do \
+	    test -s $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef || \
+	        { echo "handoff: no sign-off SPEF $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef"; exit 1; }; \
+	done; done
+
+# Partition
+	cp $(LANE_RESULTS)/vvp_lane.lef $(HANDOFF)/vvp_lane/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/vvp_lane/vvp_lane.gds
+	cp $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_slow.lib $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_typ.lib \
+	   $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_fast.lib $(HANDOFF)/vvp_lane/
+
+# PLL
+	cp $(VVP_ROOT)/views/pll/vvp_pll.lef $(VVP_ROOT)/views/pll/vvp_pll_slow.lib \
+	   $(VVP_ROOT)/views/pll/vvp_pll_typ.lib $(VVP_ROOT)/views/pll/vvp_pll_fast.lib \
+	   $(VVP_ROOT)/tb/models/vvp_pll_model.sv $(HANDOFF)/vvp_pll/
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_pll.py $(VVP_ROOT)/views/pll/vvp_pll.lef $(HANDOFF)/vvp_pll
+
+# Top GDS with the partition, SRAM and PLL layouts
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_gds.py $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vvp/vvp.gds \
+	    $(HANDOFF)/vvp/empty_cells.txt '$(TOP_GDS_ALLOW_EMPTY)' \
+	    $(LANE_RESULTS)/6_final.gds $(SRAM_KIT)/gds/$(SRAM_2P).gds $(SRAM_KIT)/gds/$(SRAM_1P).gds \
+	    $(HANDOFF)/vvp_pll/vvp_pll.gds
+
+# Netlists and parasitics
+	HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp_lane \
+	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp_lane/netlist.log
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp \
+	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp/netlist.log
+	for level in vvp vvp_lane; do for corner in $(SPEF_CORNERS); do \
+	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	done; done
+
+# Constraints of each mode
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LANE_SLOW_LIBS)" HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp_lane.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/vvp_lane $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
+	        > $(HANDOFF)/vvp_lane/sdc_$$mode.log || exit 1; \
+	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(TOP_SLOW_LIBS)" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/vvp $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
+	        > $(HANDOFF)/vvp/sdc_$$mode.log || exit 1; \
+	    test -s $(HANDOFF)/vvp_lane/vvp_lane_$$mode.sdc -a -s $(HANDOFF)/vvp/vvp_$$mode.sdc || exit 1; \
+	done
+
+# ============================================================================
+# Partition budgets
+# ============================================================================
+
+# Flat timing of the hand-off netlists and SPEF at the slow corner gives
+# each partition boundary's figure beside the budget of the split.
+HANDOFF_FLAT = $(HANDOFF)/vvp/vvp.v $(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef $(HANDOFF)/vvp_lane/vvp_lane.v \
+               $(foreach lane,0 1 2 3,$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef)
+
+handoff-budgets:
+	$(HANDOFF_CHECK) sta handoff-budgets $(VVP_ROOT)/scripts/handoff_budgets.tcl \
+	    $(HANDOFF)/vvp_lane/vvp_lane_func.sdc $(HANDOFF)/vvp_lane $(HANDOFF_FLAT)
+
+# ============================================================================
+# Read-back
+# ============================================================================
+
+handoff-check:
+	$(HANDOFF_CHECK) openroad handoff-readback-slow $(VVP_ROOT)/scripts/handoff_readback.tcl slow $(HANDOFF) slow_1p08V_125C
+	$(HANDOFF_CHECK) openroad handoff-readback-typ $(VVP_ROOT)/scripts/handoff_readback.tcl typ $(HANDOFF) typ_1p20V_25C
+	$(HANDOFF_CHECK) openroad handoff-readback-fast $(VVP_ROOT)/scripts/handoff_readback.tcl fast $(HANDOFF) fast_1p32V_m40C
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_gds_check.py $(HANDOFF)/vvp/vvp.gds $(HANDOFF)/vvp/empty_cells.txt \
+	    2>&1 | tee $(VVP_ROOT)/build/checks/handoff-gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# ============================================================================
+# Manifest
+# ============================================================================
+
+handoff-manifest:
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) '$(HANDOFF_RUN)'

@@ -1,0 +1,152 @@
+# ============================================================================
+# handoff_readback.tcl  Top timed on the hand-off views, one corner
+# ============================================================================
+
+# Reads the hand-off LEF and Liberty of the partition and the PLL with the
+# kit's views, links the top's netlist, reads its SPEF and its func SDC,
+# and reports worst setup and hold. Any tool message above a note fails.
+#
+# Failure seen once on a bad input: with the pin in_valid taken out of the
+# partition's slow Liberty, it printed "FAIL hand-off read-back slow: link:
+# [WARNING ORD-2041] u_lane0/in_valid pin not found in cell vvp_lane ...,
+# 4 partitions linked to Liberty" (the link warned once per copy).
+
+set name "hand-off read-back"
+if {$argc != 3} {
+    puts "FAIL $name: arguments are slow|typ|fast HANDOFF_DIR SPEF_CORNER, got $argc"
+    exit 1
+}
+lassign $argv corner handoff spef_corner
+set name "$name $corner"
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+switch -- $corner {
+    slow {
+        set cells sg13g2_stdcell_slow_1p08V_125C
+        set macros slow_1p08V_125C
+    }
+    typ {
+        set cells sg13g2_stdcell_typ_1p20V_25C
+        set macros typ_1p20V_25C
+    }
+    fast {
+        set cells sg13g2_stdcell_fast_1p32V_m40C
+        set macros fast_1p32V_m55C
+    }
+    default {
+        puts "FAIL $name: unknown corner $corner"
+        exit 1
+    }
+}
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    $handoff/vvp_pll/vvp_pll.lef $handoff/vvp_lane/vvp_lane.lef]
+set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$macros.lib \
+    $handoff/vvp_pll/vvp_pll_$corner.lib $handoff/vvp_lane/vvp_lane_$corner.lib]
+set netlist $handoff/vvp/vvp.v
+set spef $handoff/vvp/vvp_$spef_corner.spef
+set sdc $handoff/vvp/vvp_func.sdc
+
+# Command output, kept for its messages
+proc captured {command} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        append text "\n\[ERROR\] $message"
+    }
+    return $text
+}
+
+set problems {}
+foreach file [concat $lefs $libraries [list $netlist $spef $sdc]] {
+    if {![file readable $file] || [file size $file] == 0} {
+        lappend problems "missing or empty input $file"
+    }
+}
+if {[llength $problems]} {
+    puts "FAIL $name: [lindex $problems 0]"
+    exit 1
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+
+foreach {stage command} [list \
+        lef [concat [lmap lef $lefs {list read_lef $lef}]] \
+        liberty [concat [lmap lib $libraries {list read_liberty $lib}]] \
+        link [list [list read_verilog $netlist] [list link_design vvp]] \
+        spef [list [list read_spef $spef]] \
+        sdc [list [list read_sdc $sdc]]] {
+    foreach step $command {
+        set text [captured $step]
+        foreach line [split $text "\n"] {
+            if {[regexp -nocase {warning|error|unknown|not found} $line]} {
+                lappend problems "$stage: [string trim $line]"
+            }
+        }
+    }
+}
+
+# Partitions and PLL as the views give them
+set db [ord::get_db]
+foreach {master size} {vvp_lane {} vvp_pll {180.0 140.0}} {
+    set found [$db findMaster $master]
+    if {$found eq "NULL"} {
+        lappend problems "no LEF master $master"
+    } elseif {[llength $size]} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set actual [list [expr {[$found getWidth] / double($dbu)}] [expr {[$found getHeight] / double($dbu)}]]
+        if {$actual ne $size} {
+            lappend problems "$master is $actual um, not $size"
+        }
+    }
+}
+set linked 0
+foreach cell [get_cells -quiet u_lane*] {
+    if {[get_property $cell ref_name] eq "vvp_lane" && [$cell liberty_cell] ne "NULL"} {
+        incr linked
+    }
+}
+if {$linked != 4} {
+    lappend problems "$linked partitions linked to Liberty, not 4"
+}
+set unlinked 0
+foreach cell [get_cells *] {
+    if {[$cell liberty_cell] eq "NULL"} {
+        incr unlinked
+    }
+}
+if {$unlinked} {
+    lappend problems "$unlinked top-level cells without Liberty"
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+set worst {}
+foreach {delay check} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        lappend problems "no $check path"
+        continue
+    }
+    set path [lindex $paths 0]
+    lappend worst [format "%s %+.3f ns at %s" $check [expr {[$path slack] * 1e9}] \
+        [get_full_name [$path pin]]]
+    report_checks -path_delay $delay -format full_clock -digits 3
+}
+
+puts "hand-off read-back: [llength [get_cells *]] top cells, $linked partitions on Liberty, $unlinked unlinked"
+if {[llength $problems]} {
+    foreach problem [lrange $problems 0 9] {
+        puts "  $problem"
+    }
+    puts "FAIL $name: [lindex $problems 0], [llength $problems] problems"
+    exit 1
+}
+puts "PASS $name: [join $worst {, }]"
