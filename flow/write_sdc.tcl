@@ -21,3 +21,15 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 file mkdir $::env(HANDOFF_DIR)
 write_sdc -no_timestamp $::env(HANDOFF_DIR)/${design}_$mode.sdc
+
+# OpenSTA's write_sdc leaves out the global timing derates, so the
+# project's own derate lines are appended as they stand.
+set source [open $::env(HANDOFF_SDC)]
+set derates [lsearch -all -inline -regexp [split [read $source] "\n"] {^set_timing_derate }]
+close $source
+if {![llength $derates]} {
+    error "no set_timing_derate line in $::env(HANDOFF_SDC)"
+}
+set written [open $::env(HANDOFF_DIR)/${design}_$mode.sdc a]
+puts $written "\n# On-chip variation\n[join $derates \n]"
+close $written

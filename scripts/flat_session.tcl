@@ -146,6 +146,10 @@ proc load_flat_design {corner top_netlist top_spef lane_netlist lane_spefs} {
                 lappend problems "SPEF $spef: diode $instance on unknown net $prefix$net"
                 continue
             }
+            # A netlist written with its diodes needs none back
+            if {[get_cells -quiet $prefix$instance] ne ""} {
+                continue
+            }
             make_instance $prefix$instance sg13g2_antennanp
             connect_pin $prefix$net $prefix$instance/A
             incr diodes

@@ -7,9 +7,10 @@
 # and reports worst setup and hold. Any tool message above a note fails.
 #
 # Failure seen once on a bad input: with the pin in_valid taken out of the
-# partition's slow Liberty, it printed "FAIL hand-off read-back slow: link:
-# [WARNING ORD-2041] u_lane0/in_valid pin not found in cell vvp_lane ...,
-# 4 partitions linked to Liberty" (the link warned once per copy).
+# partition's slow Liberty, it printed "FAIL hand-off read-back slow:
+# liberty: [WARNING ORD-2002] Liberty cell vvp_lane pin in_valid missing
+# from LEF macro., 14 problems", the others being the link's missing port
+# on each copy and the SPEF's unconnected nets.
 
 set name "hand-off read-back"
 if {$argc != 3} {
