@@ -37,7 +37,7 @@ views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-final.done
 # ============================================================================
 
 handoff:
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF) $(VVP_ROOT)/build/checks/handoff-*
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-budgets
 	$(MAKE) --no-print-directory handoff-check

@@ -12,9 +12,12 @@ cells that may stay empty. EMPTY_LIST receives every empty cell left in
 OUT_GDS, each with the source file in which it is empty as well.
 Run it with the Python that holds the klayout module.
 
-Failure seen once on a bad input: with the partition cell of a top GDS
-emptied and no partition source given, it printed
-"FAIL handoff_gds: cell vvp_lane is empty and matches no allowed name".
+Failure seen once on a bad input: given a top GDS whose partition cell had
+been emptied, and no partition source, it printed "FAIL handoff_gds:
+.../RM_IHPSG13_2P_512x32_c2_bm_bist.gds: the top instantiates no cell
+RM_IHPSG13_2P_512x32_c2_bm_bist" after listing "cell vvp_lane is empty and
+matches no allowed name". With the partition's GDS added to the sources it
+filled the cell, and the read-back found the 16 2P SRAMs again.
 """
 import re
 import sys

@@ -17,6 +17,7 @@ hand-off manifest: vvp_lane/vvp_lane_slow.lib: its source
 build/flow/vvp_lane/abstract/vvp_lane_slow.lib is not the file that
 sign-off judged".
 """
+import csv
 import datetime
 import hashlib
 import json
@@ -169,12 +170,13 @@ def main():
             stamp = datetime.datetime.fromtimestamp(report["path"].stat().st_mtime, datetime.timezone.utc)
             manifest.write(f"sign-off  {level:9s} {report['verdict']:5s} "
                            f"build/signoff/{level}/report.json, {stamp:%Y-%m-%d %H:%M UTC}\n")
-        manifest.write("\nfile,view,sha256,made by,source,judged\n")
-        for row in rows:
-            manifest.write(",".join(row) + "\n")
-        manifest.write("\ncheck,verdict\n")
-        for check, verdict in checks:
-            manifest.write(f"{check},\"{verdict}\"\n")
+        manifest.write("\n")
+        table = csv.writer(manifest, lineterminator="\n")
+        table.writerow(("file", "view", "sha256", "made by", "source", "source status"))
+        table.writerows(rows)
+        manifest.write("\n")
+        table.writerow(("check", "verdict"))
+        table.writerows(checks)
 
     if problems:
         for problem in problems:
