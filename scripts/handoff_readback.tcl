@@ -142,6 +142,16 @@ foreach {delay check} {max setup min hold} {
     report_checks -path_delay $delay -format full_clock -digits 3
 }
 
+# Clock insertion to the top's registers, macros and partitions aside
+source /opt/signoff/sdc.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach clock [lsort [dict keys $latencies]] {
+    set times [lmap {pin corners} [dict get $latencies $clock] {expr {[lindex [dict values $corners] 0] * 1e9}}]
+    puts [format "hand-off read-back: %-11s insertion %.3f to %.3f ns, mean %.3f ns, %d registers" $clock \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
 puts "hand-off read-back: [llength [get_cells *]] top cells, $linked partitions on Liberty, $unlinked unlinked"
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 9] {
