@@ -27,7 +27,7 @@ TOP_SLOW_LIBS  = $(CELL_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(HANDOFF)/vvp_pll/vvp_pll_slow.lib \
                  $(HANDOFF)/vvp_lane/vvp_lane_slow.lib
 
-.PHONY: views handoff handoff-views handoff-budgets handoff-check handoff-manifest
+.PHONY: views handoff handoff-views handoff-budgets handoff-check handoff-manifest pin-table
 
 views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-final.done
 	$(MAKE) --no-print-directory handoff
@@ -120,3 +120,13 @@ handoff-check:
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) '$(HANDOFF_RUN)'
+
+# ============================================================================
+# Pin table of the integration notes (committed)
+# ============================================================================
+
+pin-table:
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RUN='$(HANDOFF_RUN)' \
+	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_pins.tcl > $(VVP_ROOT)/build/pins.log
+	sed -n '/^\.\. =====/,$$p' $(VVP_ROOT)/build/pins.log > $(VVP_ROOT)/doc/integration_pins.rst
+	grep -q '^====' $(VVP_ROOT)/doc/integration_pins.rst
