@@ -126,7 +126,8 @@ def main():
     if len(target.top_cells()) != 1 or target.top_cells()[0].name != top.name:
         problems.append(f"top cells after the merge: {[cell.name for cell in target.top_cells()]}")
     empty = sorted(cell.name for cell in tree(target, top) if cell.is_empty())
-    twice = sorted(cell.name for cell in tree(target, top) if doubled(target, cell))
+    # The top's own wiring can repeat a shape, and is left out
+    twice = sorted(cell.name for cell in tree(target, top) if cell.name != top.name and doubled(target, cell))
     for name in empty:
         if not allowed.match(name):
             problems.append(f"cell {name} is empty and matches no allowed name")
