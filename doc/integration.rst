@@ -123,7 +123,7 @@ Check                      Reads                                                
 ``handoff-readback-typ``   as above, typical corner                             pass, setup +2.475 ns, hold -0.124 ns
 ``handoff-readback-fast``  as above, fast corner                                pass, setup +3.406 ns, hold -0.112 ns
 ``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 363,722 instances in ``vvp``,
-                           1 1P SRAM, 16 2P SRAMs, empty cells against the list 12 empty cells
+                           1 1P SRAM, 16 2P SRAMs, empty cells against list     12 empty cells
 ``handoff-budgets``        OpenSTA: flat netlists and SPEF, partition func SDC  pass (Section 10.2)
 =========================  ===================================================  ==========================================
 
@@ -210,28 +210,10 @@ the edge (y on the west and east edges, x on the north and south edges).
 
 .. include:: integration_pins.rst
 
-4. Keep-outs and PLL Halo
-=========================
-
-The PLL sits at the middle of the north edge with a 20 um halo. The halo is a
-placement blockage and a Metal1 to Metal5 routing blockage from
-1,929.40, 1,861.20 to 2,149.40, 2,041.20 um, and the block's core supply
-straps stop clear of it. The PLL's signal pins are on TopMetal1 along its
-south edge, and the block reaches them over the halo. Its supply pins are on
-TopMetal2 at its north edge.
-
-Chip-level wiring over the block must keep off the PLL and its halo on every
-layer. No chip-level wiring over the rest of the block has been checked
-against its layout.
-
-The routing channels beside the halo (1,902.72 to 1,929.40 um and 2,149.40
-to 2,177.28 um, above y = 1,861.20 um) and between the south partitions
-(2,025.12 to 2,054.88 um) hold no cells.
-
-5. Supplies
+4. Supplies
 ===========
 
-5.1 Pins and straps
+4.1 Pins and straps
 -------------------
 
 The block's supplies are listed below.
@@ -254,7 +236,7 @@ the PLL column and the pockets. ``VDDA`` and ``VSSA`` each run on a
 TopMetal2 strap of their own from the PLL's pins straight up to their pins,
 and meet no core net.
 
-5.2 IR drop
+4.2 IR drop
 -----------
 
 The static drops of run P10 are listed below against the shares of the
@@ -267,6 +249,24 @@ Supply    Top          Each partition   Total       Limit
 ``VSS``   0.72%        0.39%            1.11%       3% (1.5% each)
 ``VDDA``  0.01%                         0.01%       2%
 ========  ===========  ===============  ==========  =============
+
+5. Keep-outs and PLL Halo
+=========================
+
+The PLL sits at the middle of the north edge with a 20 um halo. The halo is a
+placement blockage and a Metal1 to Metal5 routing blockage from
+1,929.40, 1,861.20 to 2,149.40, 2,041.20 um, and the block's core supply
+straps stop clear of it. The PLL's signal pins are on TopMetal1 along its
+south edge, and the block reaches them over the halo. Its supply pins are on
+TopMetal2 at its north edge.
+
+Chip-level wiring over the block must keep off the PLL and its halo on every
+layer. No chip-level wiring over the rest of the block has been checked
+against its layout.
+
+The routing channels beside the halo (1,902.72 to 1,929.40 um and 2,149.40
+to 2,177.28 um, above y = 1,861.20 um) and between the south partitions
+(2,025.12 to 2,054.88 um) hold no cells.
 
 6. Clocks
 =========

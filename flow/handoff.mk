@@ -15,14 +15,17 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 HANDOFF_CHECK    = CHECK_THREADS=$(HANDOFF_THREADS) $(VVP_ROOT)/scripts/run_check.sh
 
 SRAM_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CELL_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_1P   = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P   = RM_IHPSG13_2P_512x32_c2_bm_bist
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-LANE_SLOW_LIBS = $(CELL_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The flow's copy of the cell library, as the flow and sign-off read it.
+# The kit's own copy differs, and moved the reference register of the ring
+# budgets in the partition's SDC to another register than sign-off's.
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+LANE_SLOW_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
-TOP_SLOW_LIBS  = $(CELL_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+TOP_SLOW_LIBS  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(SRAM_KIT)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
                  $(HANDOFF)/vvp_pll/vvp_pll_slow.lib \
                  $(HANDOFF)/vvp_lane/vvp_lane_slow.lib

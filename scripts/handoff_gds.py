@@ -2,23 +2,18 @@
 # ============================================================================
 # handoff_gds.py  Assembled GDS of the top with its sub-layouts
 # ============================================================================
-"""Usage: handoff_gds.py TOP_GDS OUT_GDS EMPTY_LIST ALLOW_EMPTY SOURCE...
 
-Each SOURCE is a GDS whose top cell the top instantiates (the partition,
-the SRAMs, the PLL stand-in). A cell that the top GDS leaves empty is
-filled from its source; a cell that is already filled must equal the
-source's cell by cell. ALLOW_EMPTY is the flow's regular expression of
-cells that may stay empty. EMPTY_LIST receives every empty cell left in
-OUT_GDS, each with the source file in which it is empty as well.
-Run it with the Python that holds the klayout module.
+# A cell that the top GDS leaves empty is filled from its source. A cell
+# that is already filled must equal the source's cell by cell, or the merge
+# stops, since the flow merges by name and a stale source would go unseen.
+#
+# Failure seen once on a bad input: given a top GDS whose partition cell had
+# been emptied, and no partition source, it printed "FAIL handoff_gds:
+# .../RM_IHPSG13_2P_512x32_c2_bm_bist.gds: the top instantiates no cell
+# RM_IHPSG13_2P_512x32_c2_bm_bist" after listing "cell vvp_lane is empty and
+# matches no allowed name". With the partition's GDS added to the sources it
+# filled the cell, and the read-back found the 16 2P SRAMs again.
 
-Failure seen once on a bad input: given a top GDS whose partition cell had
-been emptied, and no partition source, it printed "FAIL handoff_gds:
-.../RM_IHPSG13_2P_512x32_c2_bm_bist.gds: the top instantiates no cell
-RM_IHPSG13_2P_512x32_c2_bm_bist" after listing "cell vvp_lane is empty and
-matches no allowed name". With the partition's GDS added to the sources it
-filled the cell, and the read-back found the 16 2P SRAMs again.
-"""
 import re
 import sys
 import tempfile

@@ -2,19 +2,13 @@
 # ============================================================================
 # handoff_gds_check.py  Read-back of the assembled top GDS in KLayout
 # ============================================================================
-"""Usage: handoff_gds_check.py GDS EMPTY_LIST
 
-Opens the GDS, counts the top cell's instances and the macros below it,
-and compares the empty cells with EMPTY_LIST. Prints one PASS or FAIL
-line and exits non-zero on FAIL. Run it with the Python that holds the
-klayout module.
+# Failure seen once on a bad input: with the GDS cut to its first 30 MB, it
+# printed "FAIL hand-off GDS: KLayout cannot read damaged.gds: Unexpected
+# end-of-file (position=29999960, record number=3059637, cell=vvp) ...", and
+# with the layout of the partition cell cleared, "FAIL hand-off GDS: top
+# cells are ['vvp', 'RM_IHPSG13_2P_512x32_c2_bm_bist', ...], not vvp".
 
-Failure seen once on a bad input: with the GDS cut to its first 30 MB, it
-printed "FAIL hand-off GDS: KLayout cannot read damaged.gds: Unexpected
-end-of-file (position=29999960, record number=3059637, cell=vvp) ...", and
-with the layout of the partition cell cleared, "FAIL hand-off GDS: top
-cells are ['vvp', 'RM_IHPSG13_2P_512x32_c2_bm_bist', ...], not vvp".
-"""
 import sys
 from collections import Counter
 from pathlib import Path

@@ -2,21 +2,17 @@
 # ============================================================================
 # handoff_manifest.py  Manifest of the hand-off views
 # ============================================================================
-"""Usage: handoff_manifest.py ROOT HANDOFF_DIR RUN
 
-Writes HANDOFF_DIR/MANIFEST: the commit, the run, each sign-off report's
-verdict, one CSV row for each view, and the verdicts of the read-back
-checks. A view's source is compared with the digest that the sign-off
-report of its level recorded for it. A source that differs from the one
-sign-off judged, a view without a known source, or a missing read-back
-verdict fails.
+# Each view's source is compared with the digest that the sign-off report
+# of its level recorded for it, so a database rebuilt after sign-off cannot
+# be handed off under the old verdict.
+#
+# Failure seen once on a bad input: with one byte appended to the flow's
+# slow Liberty of the partition, it printed "FAIL hand-off manifest:
+# vvp_lane/vvp_lane_slow.lib: its source
+# build/flow/vvp_lane/abstract/vvp_lane_slow.lib is not the file that
+# sign-off judged".
 
-Failure seen once on a bad input: with one byte appended to a copy of the
-partition's slow Liberty put in place of the flow's, it printed "FAIL
-hand-off manifest: vvp_lane/vvp_lane_slow.lib: its source
-build/flow/vvp_lane/abstract/vvp_lane_slow.lib is not the file that
-sign-off judged".
-"""
 import csv
 import datetime
 import hashlib

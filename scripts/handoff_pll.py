@@ -2,12 +2,10 @@
 # ============================================================================
 # handoff_pll.py  PLL layout and netlist stand-ins from its LEF
 # ============================================================================
-"""Usage: handoff_pll.py LEF OUT_DIR
 
-Writes OUT_DIR/vvp_pll.gds (outline, pin shapes and pin labels, no drawn
-layer) and OUT_DIR/vvp_pll.cdl (an empty subcircuit with the LEF's pins).
-Run it with the Python that holds the klayout module.
-"""
+# Only pin and label layers are written, so the stand-in adds nothing that
+# DRC could flag, and the analog layout can replace the cell by name.
+
 import re
 import sys
 from pathlib import Path

@@ -43,7 +43,8 @@ switch -- $corner {
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
     $handoff/vvp_pll/vvp_pll.lef $handoff/vvp_lane/vvp_lane.lef]
-set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib \
+# The flow's copy of the cell library, as sign-off reads it
+set libraries [list $platform/lib/$cells.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$macros.lib \
     $handoff/vvp_pll/vvp_pll_$corner.lib $handoff/vvp_lane/vvp_lane_$corner.lib]
 set netlist $handoff/vvp/vvp.v
