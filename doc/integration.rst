@@ -118,20 +118,25 @@ listed below.
 =========================  ===================================================  ==========================================
 Check                      Reads                                                Run P10
 =========================  ===================================================  ==========================================
-``handoff-readback-slow``  OpenROAD: kit LEF and Liberty, partition and PLL     pass, setup +0.146 ns, hold -0.174 ns
+``handoff-readback-slow``  OpenROAD: kit LEF and Liberty, partition and PLL     pass, setup +0.275 ns, hold -0.122 ns
                            LEF and Liberty, top netlist, SPEF and func SDC
-``handoff-readback-typ``   as above, typical corner                             pass, setup +2.475 ns, hold -0.124 ns
-``handoff-readback-fast``  as above, fast corner                                pass, setup +3.406 ns, hold -0.112 ns
+``handoff-readback-typ``   as above, typical corner                             pass, setup +2.463 ns, hold -0.082 ns
+``handoff-readback-fast``  as above, fast corner                                pass, setup +3.394 ns, hold -0.085 ns
 ``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 363,722 instances in ``vvp``,
                            1 1P SRAM, 16 2P SRAMs, empty cells against list     12 empty cells
 ``handoff-budgets``        OpenSTA: flat netlists and SPEF, partition func SDC  pass (Section 10.2)
 =========================  ===================================================  ==========================================
 
-The slack of the read-back is reported and not judged. It differs from the
-sign-off figures of run P10 (setup +0.275 ns and hold -0.122 ns at the slow
-corner), because the read-back takes the standard-cell and SRAM Liberty from
-the PDK, while sign-off took the flow platform's copies, which differ from
-them. The hold misses are listed in Section 11.
+The slack of the read-back is reported and not judged. On the views of run
+P10 it equals that run's sign-off figures in the func mode: setup +0.275 ns
+at the slow corner, and hold -0.122, -0.082 and -0.085 ns at the slow,
+typical and fast corners. The hold misses are listed in Section 11.
+
+The SDC writer and the read-back take the standard-cell Liberty from the
+flow's copy of the cell library, as the flow and sign-off do. The PDK's own
+copy differs from it, and with it the read-back gave setup +0.146 ns and
+hold -0.174 ns at the slow corner, and the partition's SDC took another
+reference register for its ``ring_clk`` budgets than sign-off had.
 
 2.3 Empty cells and stand-ins
 -----------------------------
@@ -157,11 +162,12 @@ by name. For LVS the PLL is a black box. ``vvp_pll.cdl`` holds an empty
 subcircuit with the LEF's pins. Sign-off takes the PLL as a black box from
 its LEF, Liberty and model, with no layout.
 
-Note that 104 cells of the flow's top GDS hold some shapes twice, because
-the flow's merge adds a cell that two GDS files share by name once from
-each (standard cells from the partition's GDS and the cell library's GDS,
-SRAM leaf cells from both SRAM files). The copies are identical, and DRC and
-LVS of run P10 were clean on this GDS. They are listed at the end of ``empty_cells.txt``.
+Note that 103 cells below the top in the flow's GDS hold some shapes twice,
+because the flow's merge adds a cell that two GDS files share by name once
+from each (standard cells from the partition's GDS and the cell library's
+GDS, SRAM leaf cells from both SRAM files). The copies are identical, and
+DRC and LVS of run P10 were clean on this GDS. The cells are listed at the
+end of ``empty_cells.txt``.
 
 3. Outline and Pins
 ===================
@@ -294,10 +300,10 @@ their ports.
 ==============  ==========  ==================  ========  ==================  ========
 Clock           Registers   Slow, range (ns)    Mean      Fast, range (ns)    Mean
 ==============  ==========  ==================  ========  ==================  ========
-``bf_clk``      3,824       1.730 to 3.365      2.751     0.751 to 1.461      1.203
-``fb_clk``      64          0.739 to 0.770      0.750     0.314 to 0.330      0.320
-``ring_clk``    277         1.142 to 1.499      1.321     0.493 to 0.703      0.583
-``core_clk``    2,819       2.148 to 3.148      2.691     0.947 to 1.398      1.194
+``bf_clk``      3,824       1.731 to 3.367      2.752     0.752 to 1.462      1.205
+``fb_clk``      64          0.739 to 0.770      0.751     0.314 to 0.331      0.320
+``ring_clk``    277         1.143 to 1.500      1.322     0.493 to 0.704      0.584
+``core_clk``    2,819       2.149 to 3.150      2.693     0.948 to 1.400      1.196
 ==============  ==========  ==================  ========  ==================  ========
 
 The outside delays of Section 10.1 count from the mean arrival at the

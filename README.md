@@ -70,6 +70,7 @@ input, as its header records.
 | `make clock-tree-check` | insertion from the PLL pin and skew across the levels against their split |
 | `make floorplan-figures`, `make pll-halo` | utilization per partition, channel widths, the PLL halo |
 | `make ir-split` | IR drop of each level against its share, and `VDDA` |
+| `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
 ## Layout of the repository
 
@@ -104,6 +105,8 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make early` | `signoff --early` on the placed lane and the synthesized top |
 | `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow) and then the top, and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make pictures` | the small layout pictures of both routed levels in `runs/` |
-| `make` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC for each mode) |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/`, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2) |
+| `make handoff HANDOFF_RUN=Pn` | the hand-off views from the results and sign-off parasitics as they stand, without a flow stage |
+| `make pin-table` | renews `doc/integration_pins.rst` from the routed top |
 
 `build/` holds every generated file and is never committed.
