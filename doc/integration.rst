@@ -145,8 +145,9 @@ The flow's top GDS already holds the partition and SRAM layouts. The merge
 compares every cell that it finds filled with the cell of the same name in
 the partition GDS and the SRAM GDS files of the PDK, and fills a cell that is
 empty from its source. In run P10 every filled cell matched, and only the
-PLL cell was filled. The cells listed below have no layout in
-``vvp/vvp.gds``.
+PLL cell was filled. ``vvp/empty_cells.txt`` lists the empty cells with
+the source files that leave each empty as well, and the cells that the merge
+filled. The cells listed below have no layout in ``vvp/vvp.gds``.
 
 ==============================================  ================================================
 Cells                                           Reason

@@ -77,11 +77,12 @@ def main():
 
     # Empty cells against the list
     listed = set()
+    # The first block of the list, up to its first blank line
     for line in empty_list.read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            listed.add(line.split()[0])
-        if line.startswith("# Cells that hold"):
+        if not line.strip():
             break
+        if not line.startswith("#"):
+            listed.add(line.split()[0])
     called = [layout.cell(index) for index in top.called_cells()]
     empty = {cell.name for cell in called if cell.is_empty()}
     for name in sorted(empty - listed):
