@@ -450,8 +450,8 @@ Ports                                         Clock           Outside, func (ns)
 
 ``fb_ready`` has no boundary register and drives the load enables of the
 frame-buffer output registers directly. The resets are bounded to one core
-period (8.695 ns) with no hold check. ``test_mode`` is static,
-and ``scan_en`` is constant in each mode.
+period (8.695 ns) with no hold check. ``test_mode`` is static, and
+``scan_en`` is constant in each mode.
 
 10.2 Partition ports
 --------------------
@@ -510,8 +510,8 @@ floorplan needs the FIFOs kept by their ports.
 The following also stand open for integration:
 
 * The top of run P10 was built on the run P10 partition, not on the run P11
-  partition that passed sign-off on its own, and the views of this section
-  are run P10's.
+  partition that passed sign-off on its own, and every view of these notes
+  is run P10's.
 * The own clock tree check of run P10 failed on skew: 1.145 ns across the
   levels against 0.7, and 1.100 ns inside a partition against 0.3.
 * The PLL views are the project's own black-box views. The analog layout,
