@@ -10,7 +10,12 @@
 # partition's slow Liberty, it printed "FAIL hand-off read-back slow:
 # liberty: [WARNING ORD-2002] Liberty cell vvp_lane pin in_valid missing
 # from LEF macro., 14 problems", the others being the link's missing port
-# on each copy and the SPEF's unconnected nets.
+# on each copy and the SPEF's unconnected nets. Before the stop ahead of
+# the timing, the same damage crashed OpenROAD (exit status 139), which
+# run_check.sh gave as a FAIL without verdict. With the pin rd_last taken
+# out of the partition's LEF, it printed "FAIL hand-off read-back slow:
+# vvp_lane: LEF pins without Liberty {}, Liberty pins without LEF
+# {rd_last}, 13 problems".
 
 set name "hand-off read-back"
 if {$argc != 3} {
@@ -107,6 +112,33 @@ foreach {master size} {vvp_lane {} vvp_pll {180.0 140.0}} {
         }
     }
 }
+# Signal pins of each LEF against the bit pins of its Liberty
+foreach master {vvp_lane vvp_pll} {
+    set found [$db findMaster $master]
+    if {$found eq "NULL"} {
+        continue
+    }
+    set lef_pins {}
+    foreach mterm [$found getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            lappend lef_pins [$mterm getName]
+        }
+    }
+    set lib_names [lmap pin [get_lib_pins -quiet */$master/*] {lindex [split [get_full_name $pin] /] end}]
+    set lib_pins {}
+    foreach pin $lib_names {
+        if {[lsearch -glob $lib_names "$pin\\\[*"] < 0} {
+            lappend lib_pins $pin
+        }
+    }
+    set lef_only [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
+    set lib_only [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
+    if {[llength $lef_only] || [llength $lib_only] || ![llength $lef_pins]} {
+        set problems [linsert $problems 0 "$master: LEF pins without Liberty {[lrange $lef_only 0 4]},\
+Liberty pins without LEF {[lrange $lib_only 0 4]}"]
+    }
+}
+
 set linked 0
 foreach cell [get_cells -quiet u_lane*] {
     if {[get_property $cell ref_name] eq "vvp_lane" && [$cell liberty_cell] ne "NULL"} {
@@ -124,6 +156,16 @@ foreach cell [get_cells *] {
 }
 if {$unlinked} {
     lappend problems "$unlinked top-level cells without Liberty"
+}
+
+# A view that did not read cleanly stops here. OpenROAD crashed in the
+# timing below once a partition pin was missing from its Liberty.
+if {[llength $problems]} {
+    foreach problem [lrange $problems 0 9] {
+        puts "  $problem"
+    }
+    puts "FAIL $name: [lindex $problems 0], [llength $problems] problems"
+    exit 1
 }
 
 # ============================================================================
