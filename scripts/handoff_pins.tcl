@@ -2,9 +2,8 @@
 # handoff_pins.tcl  Pin table of a routed level by die edge
 # ============================================================================
 
-# Prints an RST table of the block's pins with their edge, layer and the
-# span of their centres along the edge, a bus on one row. HANDOFF_ODB names
-# the database and HANDOFF_RUN the run that made it.
+# A bus takes one row, with the span of its bits' centres along the edge.
+# HANDOFF_ODB names the database and HANDOFF_RUN the run that made it.
 
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]

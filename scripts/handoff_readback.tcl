@@ -2,9 +2,8 @@
 # handoff_readback.tcl  Top timed on the hand-off views, one corner
 # ============================================================================
 
-# Reads the hand-off LEF and Liberty of the partition and the PLL with the
-# kit's views, links the top's netlist, reads its SPEF and its func SDC,
-# and reports worst setup and hold. Any tool message above a note fails.
+# A tool warning while the views are read fails the check, because a view
+# that reads with warnings would time the top on the tool's guesses.
 #
 # Failure seen once on a bad input: with the pin in_valid taken out of the
 # partition's slow Liberty, it printed "FAIL hand-off read-back slow:
