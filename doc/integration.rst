@@ -118,8 +118,9 @@ listed below.
 =========================  ===================================================  ==========================================
 Check                      Reads                                                Run P10
 =========================  ===================================================  ==========================================
-``handoff-readback-slow``  OpenROAD: kit LEF and Liberty, partition and PLL     pass, setup +0.275 ns, hold -0.122 ns
-                           LEF and Liberty, top netlist, SPEF and func SDC
+``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.275 ns, hold -0.122 ns
+                           LEF and Liberty (pins compared), top netlist, SPEF
+                           and func SDC
 ``handoff-readback-typ``   as above, typical corner                             pass, setup +2.463 ns, hold -0.082 ns
 ``handoff-readback-fast``  as above, fast corner                                pass, setup +3.394 ns, hold -0.085 ns
 ``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 363,722 instances in ``vvp``,
