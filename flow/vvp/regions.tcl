@@ -138,8 +138,8 @@ set boxes [dict create \
 
 # One box a region, since the placer takes a region's bounding box as its
 # area. Every cell of the netlist belongs to a region, so the placer keeps
-# the whole top in the spine. Inclusive, so that the flow's later buffers,
-# which belong to no group, may sit anywhere.
+# the whole top in the spine. The regions serve global placement only
+# (global_place_stitch.tcl takes them off).
 foreach region {west centre east} {
     set box [dict get $boxes $region]
     lassign $box x1 y1 x2 y2
