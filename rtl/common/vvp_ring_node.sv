@@ -105,7 +105,6 @@ module vvp_ring_node (
 
     logic core_alive;
     logic ring_request;
-    logic request_rst_n;
     logic acknowledge;
     logic acknowledge_sync;
     logic answer_pending;
@@ -114,6 +113,7 @@ module vvp_ring_node (
     logic answered_now;
     logic answer_fail;
 
+    logic        request_idle;
     logic        request_sync;
     logic        request_seen;
     logic [15:0] read_hold;
@@ -132,16 +132,15 @@ module vvp_ring_node (
         .q     (acknowledge_sync)
     );
 
-    // A core reset clears the request at once. Otherwise a short core reset
-    // that the ring does not see would let the core repeat the last access.
-    assign request_rst_n = ring_rst_n & core_rst_n;
-
-    always_ff @(posedge ring_clk or negedge request_rst_n) begin
-        if (!request_rst_n) begin
+    // The core reset drops the request on ring edges only, through the
+    // core_ready synchronizer. The core side ignores a request still raised
+    // from before its reset, so the access is never repeated.
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             ring_request <= 1'b0;
         end else if (start_core) begin
             ring_request <= 1'b1;
-        end else if (acknowledge_sync) begin
+        end else if (acknowledge_sync || !core_ready) begin
             ring_request <= 1'b0;
         end
     end
@@ -176,7 +175,7 @@ module vvp_ring_node (
     // The node stays busy until its answer has left and the handshake is idle
     assign core_busy = answer_pending || ring_request || acknowledge_sync;
 
-    // A write fails only when a core reset cleared its request
+    // A write fails only when the node saw a core reset before its answer
     assign answered_now = core_answered || (ring_request && acknowledge_sync);
     assign answer_fail  = !answered_now && (answer_read || !ring_request);
 
@@ -184,17 +183,22 @@ module vvp_ring_node (
     // Core-side handshake
     // ------------------------------------------------------------------------
 
+    // The request crosses inverted, so that the synchronizer's reset value
+    // reads as a request that has already been seen. A new one is taken only
+    // after the request has been low in the core domain.
     vvp_sync u_request_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (ring_request),
-        .q     (request_sync)
+        .d     (!ring_request),
+        .q     (request_idle)
     );
+
+    assign request_sync = !request_idle;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_alive   <= 1'b0;
-            request_seen <= 1'b0;
+            request_seen <= 1'b1;
             acknowledge  <= 1'b0;
         end else begin
             core_alive   <= 1'b1;
