@@ -2586,6 +2586,103 @@ module vvp_tb;
     wait_output(40000.0);
   endtask
 
+  // Core reset during one core-domain access
+  // The reset is asserted delay ring cycles and phase ns after the packet is
+  // sent, and held for the 30 ns minimum. A node
+  // serves a packet of hop h at the ring edge RESET_ACCESS_SERVE[h] cycles
+  // after the send. When the reset comes after that edge, the core may serve
+  // the access before the reset and never after it: a read returns the value
+  // from before the reset or fails with zero data, and a write leaves the
+  // register at its reset value. When the reset comes first, the access may
+  // be served after the release, as a new one.
+  localparam int RESET_ACCESS_SERVE [2] = '{5, 17};
+
+  task automatic reset_during_access(int hop, bit write, int delay, real phase);
+    int          address;
+    logic [15:0] written;
+    logic [15:0] prior;
+    logic [15:0] cleared;
+    logic [15:0] known;
+    logic [15:0] value;
+    logic [31:0] answer;
+    bit          after_serve;
+    bit          fail_flag;
+    int          tag;
+
+    address = hop == 0 ? ADDRESS_TABLE_CTRL : ADDRESS_GAIN_SHIFT;
+    written = hop == 0 ? 16'h0001 : 16'h0005;
+    cleared = hop == 0 ? 16'h0000 : 16'h0004;
+    after_serve = delay >= RESET_ACCESS_SERVE[hop];
+
+    // A read needs a value that the reset changes
+    if (!write)
+      void'(ring_post(1'b1, hop, address, written));
+    ring_quiet();
+    model.register_read(hop, address, core_state, pll_state, prior, known);
+
+    core_state = STATE_UNKNOWN;
+    tag = ring_post(write, hop, address, write ? written : 16'h0000);
+    while (!ring_sent[tag])
+      @(negedge ring_clk);
+    repeat (delay) @(posedge ring_clk);
+    #(phase);
+    assert_core_reset();
+    #30.0;
+    core_rst_n = 1'b1;
+    core_state = STATE_UNKNOWN;
+    ring_wait(tag);
+    answer = ring_result[tag];
+    fail_flag = answer[27];
+
+    if (!write && fail_flag && answer[15:0] != 16'h0000)
+      fail($sformatf("failed read of hop %0d with core reset %0d cycles after the send returned %04x",
+                     hop, delay, answer[15:0]));
+    if (!write && !fail_flag && answer[15:0] != (after_serve ? prior : cleared))
+      fail($sformatf("read of hop %0d with core reset %0d cycles after the send returned %04x, expected %04x",
+                     hop, delay, answer[15:0], after_serve ? prior : cleared));
+
+    // The node serves the next access, and the register shows whether the
+    // write was repeated after the reset
+    wait_core_up();
+    tag = ring_post(1'b0, hop, address, 16'h0000, write && !after_serve);
+    ring_wait(tag);
+    value = ring_result[tag][15:0];
+    if (ring_result[tag][27])
+      fail($sformatf("hop %0d refused the access after a core reset %0d cycles after the send", hop, delay));
+    else if (write && !after_serve && value != cleared && value != written)
+      fail($sformatf("hop %0d holds %04x after a write and a core reset before it was served", hop, value));
+    if (value == written)
+      model.register_write(hop, address, written);
+    if (trace)
+      $display("TRACE reset_access hop %0d %s delay %0d phase %0.1f fail %0d after %04x", hop,
+               write ? "write" : "read", delay, phase, fail_flag, value);
+  endtask
+
+  // Every ring cycle from the one before the serving edge until the node is
+  // idle. The core answers late in the serving cycle and the node takes the
+  // acknowledge early in the next, so these two cycles are swept in 5 ns
+  // steps, with writes and reads alternating.
+  task automatic run_reset_access();
+    int serve;
+    ring_quiet();
+    for (int hop = 0; hop < 2; hop++) begin
+      serve = RESET_ACCESS_SERVE[hop];
+      for (int delay = serve - 1; delay <= serve + 7; delay++) begin
+        if (delay == serve || delay == serve + 1) begin
+          for (int p = 0; p < 8; p++)
+            reset_during_access(hop, (p + delay - serve) % 2 == 0, delay, 1.0 + 5.0 * p);
+        end
+        else begin
+          reset_during_access(hop, 1'b1, delay, 0.5 + (delay * 13) % 39);
+          reset_during_access(hop, 1'b0, delay, 0.5 + (delay * 13) % 39);
+        end
+      end
+    end
+    restore_table();
+    traffic_after_reset(1'b0);
+    wait_output(40000.0);
+  endtask
+
   task automatic reset_min_iteration(int variant, real offset);
     fb_ready_percent = 90;
     traffic_before_reset(random_range(2, 4));
@@ -2899,6 +2996,7 @@ module vvp_tb;
 
     case (test_name)
       "reset_min": watchdog_ns = 600000.0;
+      "reset_each": watchdog_ns = 900000.0;
       "ring":      watchdog_ns = 400000.0;
       default:     watchdog_ns = 250000.0;
     endcase
@@ -2947,6 +3045,7 @@ module vvp_tb;
       "reset_each": begin
         start_up(regular_laws);
         run_reset_each();
+        run_reset_access();
       end
       "reset_min": begin
         start_up(regular_laws);
