@@ -245,8 +245,15 @@ the same form as above.
        core reset, asynchronously to ``ring_clk``, so a reset can change it
        between ring edges.
      - minor
-     - Not changed. The immediate clear keeps a short core reset from
-       repeating an access. It is listed as an unverified crossing at
-       sign-off with this reason.
-     - Open. No run shows it.
+     - The request flag clears on the ring edge at which the existing
+       ``core_ready`` synchronizer shows the core reset, so the core reset
+       no longer reaches a ring flip-flop directly. The request crosses to
+       ``core_clk`` inverted and ``request_seen`` resets to 1, so the core
+       side treats a request raised before its reset as seen and never
+       repeats it. No flip-flop is added, and the unverified crossing is
+       gone from the sign-off configurations.
+     - Run ``reset_each`` sweeps a 30 ns core reset over every ring cycle of
+       a read and a write at hop 0 and hop 1, in 5 ns steps over the
+       serving cycle and the next, at both levels. With the core-side
+       guard removed it fails on repeated writes.
 

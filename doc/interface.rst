@@ -466,16 +466,26 @@ below.
    * - Node's core domain in reset
      - fail flag, write dropped
      - fail flag, zero data
-   * - Core reset before the core domain has answered
+   * - Core reset seen by the node before the core domain has answered
      - fail flag, write may have taken effect
      - fail flag, zero data
    * - Answer too late for its packet
      - no fail flag, done when the core domain serves it
      - fail flag, zero data
 
-A core reset clears a pending request at once, so an access is never
-repeated. An access that is late still completes in the core domain, and the
-node stays busy until it has.
+A node sees a core reset only on its own ``ring_clk`` edges, through the
+synchronizer of the core domain's out-of-reset flag, and drops a pending
+request at the second or third ring edge after the reset reaches it. The
+core domain ignores a request that is still raised when it leaves reset, so
+an access is served at most once and never after a core reset that follows
+the arrival of its byte 3. An access whose byte 3 arrives while the node has
+not yet seen the reset may be served after the release as a new access.
+Outside these cases an access that is late still completes in the core
+domain, and the node stays busy until it has.
+
+A minimum-length core reset keeps the out-of-reset flag low for at least
+47 ns at the root node (30 ns at the port and two core cycles of release),
+which is longer than one ring cycle, so the node never misses it.
 
 8. Register Map
 ===============

@@ -190,9 +190,12 @@ and the output FIFO the merged words from ``core_clk`` to ``fb_clk``, each
 with Gray-coded pointers through two-stage synchronizers. The FIFO storage is
 in flip-flops with a clock gate on each entry. Each ring node reaches its
 core-domain registers through a request and acknowledge handshake with a
-two-stage synchronizer in each direction. The PLL lock reaches only a
-``ring_clk`` synchronizer and the core reset gate. Every crossing is bounded
-to one core period in the constraints and has no hold check.
+two-stage synchronizer in each direction. The core reset reaches the ring
+side of each node only through the synchronizer of the core domain's
+out-of-reset flag, so the node's request flag changes on ``ring_clk`` edges
+alone. The PLL lock reaches only a ``ring_clk`` synchronizer and the core
+reset gate. Every crossing is bounded to one core period in the constraints
+and has no hold check.
 
 4. Memories
 ===========

@@ -56,7 +56,7 @@ reason = "the flow swaps in scan flip-flops after synthesis and stitches the cha
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in_fifo*.u_flush.read_flush", "u_in_fifo*.u_flush.write_running", "u_in_fifo*.u_read_pointer.binary", "u_in_fifo*.u_read_pointer.gray", "u_in_fifo*.u_write_pointer.gray", "u_out_fifo.u_flush.read_flush", "u_out_fifo.u_flush.write_running", "u_out_fifo.u_read_pointer.binary[5]", "u_out_fifo.u_read_pointer.gray", "u_out_fifo.u_write_pointer.gray", "u_pll.LOCK", "u_ring_root.u_node.acknowledge", "u_ring_root.u_node.ring_request"]
-reason = "Gray FIFO pointers (the binary MSB is the Gray MSB, merged by synthesis), the FIFO flush handshake flags, the PLL lock and the ring node's request and acknowledge, each through a two-stage synchronizer"
+reason = "Gray FIFO pointers (the binary MSB is the Gray MSB, merged by synthesis), the FIFO flush handshake flags, the PLL lock and the ring node's request (inverted on its way in) and acknowledge, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -106,9 +106,3 @@ reason = "ring-domain request words, held from before the request is raised unti
 scheme = "qualified"
 from   = ["u_ring_root.u_node.read_hold"]
 reason = "core-domain read data, held from the core's answer until the ring takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_clock_reset.u_core_reset.release_q"]
-to     = ["u_ring_root.u_node.ring_request"]
-reason = "the core reset clears the ring-domain request flag at once, so that a core reset shorter than a ring period cannot let the core repeat an access; its assertion is asynchronous to ring_clk, a weakness listed in the design review"

@@ -117,7 +117,7 @@ reason = "asynchronous reset port, released through the lane's two-stage reset s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.acknowledge", "u_ring_node.ring_request"]
-reason = "one-bit request and acknowledge of the ring node's four-phase handshake between ring_clk and core_clk"
+reason = "one-bit request (inverted on its way in) and acknowledge of the ring node's four-phase handshake between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -133,9 +133,3 @@ reason = "ring-domain request words, held from before the request is raised unti
 scheme = "qualified"
 from   = ["u_ring_node.read_hold"]
 reason = "core-domain read data, held from the core's answer until the ring takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_core_reset.release_q"]
-to     = ["u_ring_node.ring_request"]
-reason = "the core reset clears the ring-domain request flag at once, so that a core reset shorter than a ring period cannot let the core repeat an access; its assertion is asynchronous to ring_clk, a weakness listed in the design review"
