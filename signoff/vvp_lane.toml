@@ -101,6 +101,13 @@ files    = [
 ]
 plusargs = ["+test=workload", "+test=throughput", "+test=collision", "+test=markers", "+test=mismatch", "+test=frame_end", "+test=backpressure", "+test=ring", "+test=reset_each", "+test=reset_min", "+test=ring_reset", "+test=flush"]
 
+# The partition alone, for what the top never sends: a packet at the ring
+# reset's release, grants after a core reset has cut a readout
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["tb/models/sram_2p512x32_model.sv", "tb/ring_master.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=lane"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
