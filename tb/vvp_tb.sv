@@ -2810,6 +2810,50 @@ module vvp_tb;
     wait_output(40000.0);
   endtask
 
+  // Test clock mux. With test_mode high the core clock is scan_clk and the
+  // PLL is stopped, so the core domain leaves reset only on a scan_clk edge.
+  // A single edge is given, because no run applies a scan_clk period.
+  task automatic run_test_clock();
+    logic [15:0] status;
+    bit          fail_flag;
+
+    ring_quiet();
+    wait_output(20000.0);
+    assert_core_reset();
+    #100.0;
+    test_mode = 1'b1;
+    pll_known_off = 1'b1;
+    pll_off_time = $realtime;
+    pll_state = STATE_DOWN;
+    #100.0;
+    core_rst_n = 1'b1;
+    core_state = STATE_UNKNOWN;
+    repeat (4) @(posedge ring_clk);
+    ring_read(0, ADDRESS_RING_STATUS, status, fail_flag);
+    if (status[2])
+      fail("RING_STATUS shows the core running in test mode before any scan_clk edge");
+    #7.0;
+    scan_clk = 1'b1;
+    #20.0;
+    scan_clk = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    ring_read(0, ADDRESS_RING_STATUS, status, fail_flag);
+    if (!status[2])
+      fail("RING_STATUS shows no core running in test mode after a scan_clk edge");
+    ring_quiet();
+
+    // The ring reset comes before test_mode falls
+    assert_ring_reset();
+    #100.0;
+    test_mode = 1'b0;
+    #100.0;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    restart_pll();
+    traffic_after_reset(1'b0);
+    wait_output(40000.0);
+  endtask
+
   // ==========================================================================
   // Run 12: flush
   // ==========================================================================
@@ -3054,6 +3098,7 @@ module vvp_tb;
       "ring_reset": begin
         start_up(regular_laws);
         run_ring_reset();
+        run_test_clock();
       end
       "flush": begin
         start_up(regular_laws);
