@@ -481,7 +481,9 @@ an access is served at most once and never after a core reset that follows
 the arrival of its byte 3. An access whose byte 3 arrives while the node has
 not yet seen the reset may be served after the release as a new access.
 Outside these cases an access that is late still completes in the core
-domain, and the node stays busy until it has.
+domain, and the node stays busy until it has. A ring reset withdraws a
+pending request at once, so the core domain serves it only if it has already
+taken it.
 
 A minimum-length core reset keeps the out-of-reset flag low for at least
 47 ns at the root node (30 ns at the port and two core cycles of release),
@@ -661,7 +663,8 @@ While ``test_mode`` is 1 the block behaves as follows:
 
 * ``scan_clk`` replaces the PLL output as the core clock,
 * the reset synchronizers are bypassed, and every domain takes its reset
-  straight from its port,
+  straight from its port, so that a reset also acts while the clocks are
+  stopped,
 * the core reset follows ``core_rst_n`` alone, without the PLL terms,
 * the PLL's ``EN`` pin is held low.
 

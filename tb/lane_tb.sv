@@ -15,6 +15,8 @@ module lane_tb;
     logic        ring_clk = 1'b0;
     logic        core_rst_n = 1'b1;
     logic        ring_rst_n = 1'b1;
+    logic        test_mode = 1'b0;
+    logic        core_clock_on = 1'b1;
     logic        in_valid = 1'b0;
     logic        in_ready;
     logic [3:0]  in_flags = 4'd0;
@@ -60,7 +62,7 @@ module lane_tb;
         .ring_out       (ring_out),
         .ring_out_valid (ring_out_valid),
         .scan_en        (1'b0),
-        .test_mode      (1'b0),
+        .test_mode      (test_mode),
         .scan_in        (8'd0),
         .scan_out       (scan_out)
     );
@@ -75,9 +77,14 @@ module lane_tb;
     // Clocks
     // ========================================================================
 
+    // The core clock can be stopped low
     initial begin
         #0.4;
-        forever #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
+        forever begin
+            #(CORE_PERIOD_NS / 2.0);
+            if (core_clock_on || core_clk)
+                core_clk = !core_clk;
+        end
     end
 
     initial begin
@@ -221,6 +228,48 @@ module lane_tb;
         repeat (READ_LATENCY + 4) @(posedge core_clk);
         if (readout_words != 32)
             fail($sformatf("%0d readout words for a retire of 32 grants", readout_words));
+        check_gain_shift(16'h0004);
+
+        // A ring reset withdraws a core-domain request at once. It comes
+        // 0.1 ns after the serving edge (the fifth of the packet), before
+        // any core edge, so the core domain never takes the write.
+        fork
+            u_ring.send(1'b1, 3'd0, 11'(GAIN_SHIFT), 16'h0005);
+            begin
+                repeat (5) @(posedge ring_clk);
+                #0.1;
+                ring_rst_n = 1'b0;
+            end
+        join
+        #200.0;
+        ring_rst_n = 1'b1;
+        repeat (6) @(posedge ring_clk);
+        check_gain_shift(16'h0004);
+
+        // Core reset in test mode with the core clock stopped. The
+        // synchronizer is bypassed and the pipeline sees no edge in reset,
+        // so its stages must clear asynchronously: no word may follow.
+        test_mode = 1'b1;
+        send_word(4'b0010, 16'h0003);
+        repeat (4) @(posedge core_clk);
+        rd_ready <= 1'b1;
+        repeat (READ_LATENCY + 2) @(posedge core_clk);
+        #1.0;
+        core_clock_on = 1'b0;
+        #(2.0 * CORE_PERIOD_NS);
+        rd_ready = 1'b0;
+        core_rst_n = 1'b0;
+        #20.0;
+        core_rst_n = 1'b1;
+        readout_words = 0;
+        #20.0;
+        core_clock_on = 1'b1;
+        repeat (READ_LATENCY + 20) @(posedge core_clk);
+        if (readout_words != 0)
+            fail($sformatf("%0d readout words after a core reset in test mode with the clock stopped",
+                           readout_words));
+        test_mode = 1'b0;
+        core_reset_and_clear(100.0);
         check_gain_shift(16'h0004);
 
         if (errors == 0)
