@@ -102,7 +102,8 @@ files    = [
 plusargs = ["+test=workload", "+test=throughput", "+test=collision", "+test=markers", "+test=mismatch", "+test=frame_end", "+test=backpressure", "+test=ring", "+test=reset_each", "+test=reset_min", "+test=ring_reset", "+test=flush"]
 
 # The partition alone, for what the top never sends: a packet at the ring
-# reset's release, grants after a core reset has cut a readout
+# reset's release, grants after a core reset has cut a readout, a ring reset
+# on its own, and a core reset in test mode with the core clock stopped
 [[extra_bench]]
 top      = "lane_tb"
 files    = ["tb/models/sram_2p512x32_model.sv", "tb/ring_master.sv", "tb/lane_tb.sv"]
