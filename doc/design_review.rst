@@ -257,3 +257,96 @@ the same form as above.
        serving cycle and the next, at both levels. With the core-side
        guard removed it fails on repeated writes.
 
+
+3. Surviving Mutants
+====================
+
+The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
+in control logic at each level. The table below lists every mutant that
+survived the benches in run P10 or in the check on the RTL with the R2-7
+change, with the test that now kills it or the reason why it cannot change
+an output. Each mutant killed by a new check was also tried on a copy of
+the RTL with the same change made by hand, on which that check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - Level
+     - Mutant
+     - Verdict
+     - Test or reason
+   * - top
+     - ``vvp_clock_mux``, pin S of ``u_clock_mux.u_cell`` stuck at 0
+     - killed
+     - Run ``ring_reset`` ends in test mode with the PLL stopped and checks
+       that ``RING_STATUS`` shows the core domain running only after one
+       ``scan_clk`` edge.
+   * - top
+     - ``vvp_in_fifo``, ``!write_flush`` stuck at 1 in the storage write
+       of ``u_in_fifo2``
+     - equivalent
+     - The port registers are cleared at the first edge of a flush, so the
+       write can differ only in the flush's first cycle, for a word that the
+       flush discards anyway. The pointer may step once, but the flush lasts
+       until ``write_clear`` has set it to zero, and the clear takes
+       priority over the step. The read side is flushing all the while and
+       never samples the pointer, and the storage entry is written again
+       before any read reaches it. A flush begun by ``bf_rst_n`` clears the
+       port registers at once.
+   * - top
+     - ``vvp_ring_node``, ``i <= int'(position)`` stuck at 0 in the root
+       node's removal of cut packets
+     - equivalent
+     - Bytes of a cut packet that the root leaves on the ring end a run of
+       valid bytes after its whole packets and are followed by at least one
+       idle cycle. The node of lane 0 frames the same run and removes them
+       as a fragment shorter than a packet, so every later byte, and
+       ``ring_out``, is the same.
+   * - top
+     - ``lane_readout``, ``count`` of ``u_lane1`` never reset
+     - equivalent
+     - ``count`` reaches the lane only through the last flag, row and bins
+       of a readout operation, which are taken only while a grant meets
+       ``active``. After a core reset ``active`` is 0 until a marker, and
+       the marker clears ``count``. The merger masks ``rd_data`` and
+       ``rd_last`` with ``rd_valid`` as well.
+   * - lane
+     - ``vvp_ring_node``, ``ring_request && acknowledge_sync`` inverted in
+       ``answered_now``
+     - killed
+     - Run ``reset_each``, core reset in the serving cycle of a read at
+       hop 1: the read comes back without the fail flag and with stale
+       data. The sign-off check shows it caught there.
+   * - lane
+     - ``vvp_reset_sync``, select of ``u_ring_reset`` stuck at 1 or
+       inverted (two mutants)
+     - killed
+     - Bench ``lane_tb``: a packet whose first byte meets the lane's own
+       ring reset release must be removed.
+   * - lane
+     - ``vvp_reset_sync``, select of ``u_core_reset`` inverted
+     - killed
+     - Bench ``lane_tb``: ``in_ready`` must rise exactly 515 core cycles
+       after the core reset release.
+   * - lane
+     - ``lane_readout``, ``active`` never reset
+     - killed
+     - Bench ``lane_tb``: grants after a core reset has cut a readout must
+       give no word.
+   * - lane
+     - ``vvp_ring_node``, ``ring_request`` never reset
+     - killed
+     - Bench ``lane_tb``: a write whose request a ring reset withdraws
+       0.1 ns after the serving edge must not be done.
+   * - lane
+     - ``lane_max_engine``, ``access_valid`` of ``u_top_engine`` never
+       reset
+     - killed
+     - Bench ``lane_tb``: a core reset in test mode with the core clock
+       stopped must leave no readout word behind.
+
+With the R2-7 change and the bench of run ``reset_each``, the top catches
+29 of 30 mutants and 18 of 20 in control logic, with the three survivors
+above, and line and branch coverage are 100% and 99.7%. The lane, before
+``lane_tb`` was added, caught 29 of 30 and 16 of 20.
