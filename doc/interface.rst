@@ -475,7 +475,7 @@ below.
 
 A node sees a core reset only on its own ``ring_clk`` edges, through the
 synchronizer of the core domain's out-of-reset flag, and drops a pending
-request at the second or third ring edge after the reset reaches it. The
+request at the third or fourth ring edge after the reset reaches it. The
 core domain ignores a request that is still raised when it leaves reset, so
 an access is served at most once and never after a core reset that follows
 the arrival of its byte 3. An access whose byte 3 arrives while the node has
