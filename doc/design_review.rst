@@ -325,7 +325,8 @@ the RTL with the same change made by hand, on which that check fails.
      - Bench ``lane_tb``: a packet whose first byte meets the lane's own
        ring reset release must be removed.
    * - lane
-     - ``vvp_reset_sync``, select of ``u_core_reset`` inverted
+     - ``vvp_reset_sync``, select of the core reset synchronizer inverted
+       (not drawn in these runs)
      - killed
      - Bench ``lane_tb``: ``in_ready`` must rise exactly 515 core cycles
        after the core reset release.
@@ -348,5 +349,7 @@ the RTL with the same change made by hand, on which that check fails.
 
 With the R2-7 change and the bench of run ``reset_each``, the top catches
 29 of 30 mutants and 18 of 20 in control logic, with the three survivors
-above, and line and branch coverage are 100% and 99.7%. The lane, before
-``lane_tb`` was added, caught 29 of 30 and 16 of 20.
+above, and line and branch coverage are 100% and 99.7%. The lane catches 30
+of 30 and 20 of 20 with ``lane_tb``, and 29 of 30 and 16 of 20 with its own
+bench alone, which is what counts at a release. Its coverage is 100% of
+lines and 99.4% of branches.
