@@ -101,6 +101,14 @@ files    = [
 ]
 plusargs = ["+test=workload", "+test=throughput", "+test=collision", "+test=markers", "+test=mismatch", "+test=frame_end", "+test=backpressure", "+test=ring", "+test=reset_each", "+test=reset_min", "+test=ring_reset", "+test=flush"]
 
+# The partition alone, for what the top never sends: a packet at the ring
+# reset's release, grants after a core reset has cut a readout, a ring reset
+# on its own, and a core reset in test mode with the core clock stopped
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["tb/models/sram_2p512x32_model.sv", "tb/ring_master.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=lane"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -117,7 +125,7 @@ reason = "asynchronous reset port, released through the lane's two-stage reset s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.acknowledge", "u_ring_node.ring_request"]
-reason = "one-bit request and acknowledge of the ring node's four-phase handshake between ring_clk and core_clk"
+reason = "one-bit request (inverted on its way in) and acknowledge of the ring node's four-phase handshake between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -133,9 +141,3 @@ reason = "ring-domain request words, held from before the request is raised unti
 scheme = "qualified"
 from   = ["u_ring_node.read_hold"]
 reason = "core-domain read data, held from the core's answer until the ring takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_core_reset.release_q"]
-to     = ["u_ring_node.ring_request"]
-reason = "the core reset clears the ring-domain request flag at once, so that a core reset shorter than a ring period cannot let the core repeat an access; its assertion is asynchronous to ring_clk, a weakness listed in the design review"
