@@ -1,18 +1,24 @@
 # ============================================================================
-# post_cts.tcl  Port register clock skew, then the shared repair
+# post_cts.tcl  Leaf clock balance, port register skew, shared repair
 # ============================================================================
 
-# The port registers sit at the pin corner, where one tree for registers
-# and SRAMs reaches some of them up to 0.56 ns before the others, and
-# sign-off holds port registers to 0.5 ns of their mean. Each register more
-# than 0.1 ns early gets clock buffers in front of its clock pin until it is
-# within 0.1 ns. The one register that sign-off read 0.56 ns early on the
-# routed partition (runs P7 and P10) was 0.125 ns early on placement
-# parasitics, under the earlier thresholds of 0.3 and 0.2 ns.
 set ::clock_tree_built 1
 read_sdc $::env(VVP_SDC)
 estimate_parasitics -placement
 
+source $::env(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the port registers to 0.5 ns of their mean. Each register
+# more than 0.1 ns early gets clock buffers in front of its clock pin until it
+# is within 0.1 ns. On the tree without leaf balancing, the one register that
+# sign-off read 0.56 ns early on the routed partition (runs P7 and P10) was
+# 0.125 ns early on placement parasitics, under the earlier thresholds of
+# 0.3 and 0.2 ns.
 set port_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]

@@ -7,15 +7,19 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 export VVP_ANTENNA_SIDE     = block
 
-# One tree for registers and SRAMs. Split into a macro tree and a register
-# tree, the builder delayed the SRAM clock pins by 0.7 ns to the gated
-# registers' latency, and the SRAMs' 0.77 ns data hold then failed. On one
-# tree the SRAM pins sit with the clock gates, early against the gated
-# registers that write them. CTS_ARGS replaces the stock flags, so they are
-# repeated here.
+# One tree for registers and SRAMs. The tree builder's latency balancing is
+# left on, so each gated branch gets delay buffers ahead of its clock gate up
+# to the free registers' latency. That halved the sink window on the P10
+# placement (1.52 to 0.46 ns on placement parasitics), with the SRAM pins
+# inside it. The SRAMs' input hold of about 1 ns is then met by hold repair in
+# the data paths. CTS_ARGS replaces the stock flags, so they are repeated
+# here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -distance_between_buffers 100 -sink_clustering_size 8 \
-                  -no_insertion_delay
+                  -distance_between_buffers 100 -sink_clustering_size 8
+
+# Width of the core_clk sink window that clock_balance.tcl closes on
+# placement parasitics, in ns. Routing widened it by about a third on run P10.
+export VVP_CLOCK_WINDOW = 0.2
 
 # Sign-off's extraction read one fast-corner hold path 0.056 ns worse than
 # the flow's estimate, so the flow repairs hold to 0.1 ns.
