@@ -17,9 +17,12 @@ export VVP_ANTENNA_SIDE     = block
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 100 -sink_clustering_size 8
 
-# Width of the core_clk sink window that clock_balance.tcl closes on
-# placement parasitics, in ns. Routing widened it by about a third on run P10.
-export VVP_CLOCK_WINDOW = 0.2
+# Clock wires as global routing reads them
+export PRE_CTS_TCL = $(FLOW_DIR)/vvp_lane/clock_wire.tcl
+
+# Width of the core_clk sink window that clock_balance.tcl closes after the
+# tree, in ns. A window of 0.2 ns there read 0.37 ns on global route.
+export VVP_CLOCK_WINDOW = 0.15
 
 # Sign-off's extraction read one fast-corner hold path 0.056 ns worse than
 # the flow's estimate, so the flow repairs hold to 0.1 ns.
