@@ -21,8 +21,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/vvp_lane/clock_wire.tcl
 
 # Width of the core_clk sink window that clock_balance.tcl closes after the
-# tree, in ns. A window of 0.2 ns there read 0.37 ns on global route.
-export VVP_CLOCK_WINDOW = 0.15
+# tree, in ns. On global route, 0.2 ns there read 0.368 ns and 0.15 ns read
+# 0.400 ns, since one far leaf group of the side engine arrived 0.25 ns later
+# than estimated.
+export VVP_CLOCK_WINDOW = 0.2
 
 # Sign-off's extraction read one fast-corner hold path 0.056 ns worse than
 # the flow's estimate, so the flow repairs hold to 0.1 ns.
