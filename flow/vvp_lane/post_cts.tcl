@@ -10,6 +10,24 @@ source $::env(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# SRAM input hold
+# ----------------------------------------------------------------------------
+
+# With the SRAM clock pins inside the register window, the SRAM inputs need
+# about 0.93 ns of hold at the slow corner from delay in their data paths.
+# Routing read them up to 0.23 ns worse than global route had (u_top_sram
+# B_DIN[2] at -0.13 ns after a repair to +0.1 ns), so the flow's repairs see
+# 0.3 ns more hold uncertainty at the SRAM clock pins than the SDC gives.
+# Sign-off reads the SDC alone.
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach name {A_CLK B_CLK} {
+        lappend sram_clock_pins [get_pins [get_full_name $cell]/$name]
+    }
+}
+set_clock_uncertainty -hold 0.35 $sram_clock_pins
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 
