@@ -1,18 +1,42 @@
 # ============================================================================
-# post_cts.tcl  Port register clock skew, then the shared repair
+# post_cts.tcl  Leaf clock balance, port register skew, shared repair
 # ============================================================================
 
-# The port registers sit at the pin corner, where one tree for registers
-# and SRAMs reaches some of them up to 0.56 ns before the others, and
-# sign-off holds port registers to 0.5 ns of their mean. Each register more
-# than 0.1 ns early gets clock buffers in front of its clock pin until it is
-# within 0.1 ns. The one register that sign-off read 0.56 ns early on the
-# routed partition (runs P7 and P10) was 0.125 ns early on placement
-# parasitics, under the earlier thresholds of 0.3 and 0.2 ns.
 set ::clock_tree_built 1
 read_sdc $::env(VVP_SDC)
 estimate_parasitics -placement
 
+source $::env(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM input hold
+# ----------------------------------------------------------------------------
+
+# With the SRAM clock pins inside the register window, the SRAM inputs need
+# about 0.93 ns of hold at the slow corner from delay in their data paths.
+# Routing read them up to 0.23 ns worse than global route had (u_top_sram
+# B_DIN[2] at -0.13 ns after a repair to +0.1 ns), so the flow's repairs see
+# 0.3 ns more hold uncertainty at the SRAM clock pins than the SDC gives.
+# Sign-off reads the SDC alone.
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach name {A_CLK B_CLK} {
+        lappend sram_clock_pins [get_pins [get_full_name $cell]/$name]
+    }
+}
+set_clock_uncertainty -hold 0.35 $sram_clock_pins
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the port registers to 0.5 ns of their mean. Each register
+# more than 0.1 ns early gets clock buffers in front of its clock pin until it
+# is within 0.1 ns. On the tree without leaf balancing, the one register that
+# sign-off read 0.56 ns early on the routed partition (runs P7 and P10) was
+# 0.125 ns early on placement parasitics, under the earlier thresholds of
+# 0.3 and 0.2 ns.
 set port_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
