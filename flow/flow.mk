@@ -64,6 +64,7 @@ LANE_ROUTE_INPUTS = $(FLOW_STAMP)/lane-place.inputs \
                     $(VVP_ROOT)/flow/block_antennas.tcl \
                     $(VVP_ROOT)/flow/vvp_lane/route.mk \
                     $(VVP_ROOT)/flow/vvp_lane/post_cts.tcl \
+                    $(VVP_ROOT)/flow/vvp_lane/post_global_route.tcl \
                     $(sort $(wildcard $(VVP_ROOT)/flow/vvp_lane/clock_*.tcl))
 # The top starts from the placed partition's views while the partition is
 # routed (LANE_ABSTRACT_STAGE=place), and is signed off on the routed one's.

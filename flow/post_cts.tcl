@@ -78,6 +78,11 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Hold repair strings delay cells ahead of the SRAMs' inputs, and one of
+# them on an address pin read 0.787 ns of slew against the SRAM's 0.595
+# (run P13's lane). Slew is repaired again after it.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,6 +6,7 @@
 # carries no antenna values for the top to judge by
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 export VVP_ANTENNA_SIDE     = block
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vvp_lane/post_global_route.tcl
 
 # One tree for registers and SRAMs. The tree builder's latency balancing is
 # left on, so each gated branch gets delay buffers ahead of its clock gate up

@@ -1,0 +1,14 @@
+# ============================================================================
+# post_global_route.tcl  Slew repair after the global route's hold repair
+# ============================================================================
+
+# The hold repair on global-route parasitics comes after the flow's slew
+# repair, and its delay cells ahead of the SRAMs' address pins broke their
+# 0.595 ns slew limit (run P13's lane). The changed nets are routed again
+# and the guides rewritten for detailed routing.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+write_guides $::env(RESULTS_DIR)/route.guide
