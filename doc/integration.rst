@@ -485,37 +485,28 @@ partition's own SDC departs from the split.
 11. Open Misses
 ===============
 
-The misses of run P10 that remain open are listed below, as the sign-off
-pending list holds them.
+The misses of the clean run P13 are listed below, as the sign-off pending
+list holds them. The other figures of these notes are run P10's, and are
+to be renewed from the release run.
 
 =================================  ======================================================================
 Check                              Miss
 =================================  ======================================================================
-Hold, slow corner                  1 of 14,536 endpoints at -0.122 ns, distributor lane data to a
-                                   geometry register's scan input
-Hold, typical corner               4 endpoints, worst -0.082 ns
-Hold, fast corner                  30 endpoints, worst -0.085 ns, input-FIFO port registers to storage
-Output hold, fast corner           ``bf0_ready`` by 0.0007 ns
-Electrical                         6 pins over the slew limit at the slow corner (2.73 ns against 2.51)
-                                   and 3 over capacitance (336 fF against 300, 615 fF against 600)
-Clocks                             ``bf_clk`` port registers 1.02 ns from their mean (limit 0.5), and 130
-                                   FIFO storage clock pins at 219 ps of slew against 150 (typical)
+Partition hold, fast corner        1 of 3,803 endpoints at -0.0018 ns, ``scan_in[1]`` to a scan input
+Top electrical                     4 pins over the slew limit at the slow corner (2.75 ns against 2.507)
+                                   and 6 over capacitance (geometry table read data, 78.8 fF against 64)
+Top clocks                         ``bf_clk`` port registers 0.748 ns from their mean (limit 0.5), and 47
+                                   clock pins at 191 ps of slew against 150 (typical)
+Core clock skew                    0.724 ns across the levels against 0.7 (own clock tree check)
+Hold across the levels             -0.008 ns inside a partition (own flat timing check)
 =================================  ======================================================================
 
-The hold misses come from the top's hold repair, which works on placement
-parasitics and does not see the routed clock of the gated registers. The top
-has no repair after routing. The ``bf_clk`` spread comes from input-FIFO
-registers that lie far from the west pins along the 4 mm channel, and the
-floorplan needs the FIFOs kept by their ports.
+The top's DRC, LVS and the checks that wait on them had not ended when
+these notes were written, so their verdicts for run P13 are not given.
 
 The following also stand open for integration:
 
-* The top of run P10 was built on the run P10 partition, not on the run P11
-  partition that passed sign-off on its own, and every view of these notes
-  is run P10's.
-* The own clock tree check of run P10 failed on skew: 1.145 ns across the
-  levels against 0.7, and 1.100 ns inside a partition against 0.3.
 * The PLL views are the project's own black-box views. The analog layout,
   its LVS netlist and its characterized Liberty are not part of the block.
 * A LEF and Liberty abstract of the whole block is not among the views. The
-  rule ``top-abstract`` exists, and it was not run for run P10.
+  rule ``top-abstract`` exists, and it was not run.

@@ -170,13 +170,56 @@ figures of the routed lane are sign-off's, at every corner.
      - 50.6%
      - 12,939
 
+   * - P12
+     - ``vvp``
+     - routed on the new outline with logic regions; sign-off timing group only
+     - -1.306 (sign-off, slow)
+     - 88.85 (176 endpoints)
+     - +0.007 (sign-off, fast)
+     - 0
+     - 0 routing violations; DRC not run
+     - not measured
+     - not counted
+   * - P13
+     - ``vvp_lane``
+     - clean ``make signoff``, full sign-off: FAIL on one hold endpoint
+     - +0.801 (sign-off, slow)
+     - 0
+     - -0.0018 (sign-off, fast, 1 endpoint)
+     - 0
+     - 0
+     - 52.7%
+     - 13,772
+   * - P13
+     - ``vvp``
+     - clean ``make signoff``, full sign-off, not finished at the record (DRC running); slack passed, clocks and electrical failed
+     - met (sign-off, all corners)
+     - 0
+     - met (sign-off, all corners)
+     - 0
+     - 0 routing violations; DRC running
+     - not read
+     - not read
+   * - P14
+     - ``vvp_lane``
+     - slew repair after hold repair, full sign-off: FAIL on one hold endpoint
+     - +0.804 (sign-off, slow)
+     - 0
+     - -0.0016 (sign-off, fast, 1 endpoint)
+     - 0
+     - 0
+     - 52.7%
+     - 13,775
+
 2. Records
 ==========
 
-* P1: first synthesis and placement of both levels (``p1_first_placement.rst``)
-* P2: gain curve sized to 32 points (``p2_gain_points.rst``)
-* P3: first clock tree and global route of the lane (``p3_lane_clock_tree.rst``)
-* P4 to P7: lane routed and signed off in full (``p4_lane_routed.rst``)
-* P8: top clock plan and global route (``p8_top_clock_route.rst``)
-* P9: top routed and signed off in full (``p9_top_signoff.rst``)
-* P10 and P11: clean sign-off of both levels, the partition again (``p10_clean_signoff.rst``)
+* P1: first synthesis and placement of both levels
+* P2: gain curve sized to 32 points
+* P3: first clock tree and global route of the lane
+* P4 to P7: lane routed and signed off in full
+* P8: top clock plan and global route
+* P9: top routed and signed off in full
+* P10 and P11: clean sign-off of both levels, the partition again
+* P12: lane outline, top regions and clock balancing
+* P13 and P14: clean sign-off on the new outline

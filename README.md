@@ -9,27 +9,30 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P10](runs/vvp_routed.png)
+![Routed top level, run P13](runs/vvp_routed.png)
 
-![Routed lane partition, run P10](runs/vvp_lane_routed.png)
+![Routed lane partition, run P13](runs/vvp_lane_routed.png)
 
-**Status: not signed off.** Run P10 is one `make signoff` from a clean
-clone: both levels from RTL to GDS, the `signoff` command on each in both
-modes at three corners, and the own checks (record in
-[runs/](runs/runs.rst)). The lane partition then passed in run P11
-(**SIGNOFF PASS vvp_lane**) once its port-register step was tightened; the
-top of run P10 was built on the P10 lane. The top passes bench, coverage,
-mutants, gate-level simulation, equivalence, crossings, LVS, DRC, IR drop,
-routing and antennas, and misses hold by up to 0.122 ns (1 to 30 endpoints
-a corner), slew and capacitance at 9 pins, `bf_clk` port-register skew and
-FIFO storage clock slew. Each miss stands in `signoff/pending` with its
-figure and cause. The scripted ECO stage (`make top-eco`) closed hold and
-slew on the P10 top, but left one open net and five antenna nets, so it is
-recorded and not adopted.
+**Status: not signed off.** Run P13 is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `2f9fe15`: both levels
+from RTL to GDS, the `signoff` command on each in both modes at three
+corners, and the own checks (record in [runs/](runs/runs.rst), Runs P13 and
+P14). The top meets setup and hold at every corner in both modes, and
+misses `clocks` (`bf_clk` port-register skew 0.748 ns against 0.5, clock
+slew 191 ps at 47 pins against 150) and `electrical` (4 slew and 6
+capacitance pins). Its DRC, LVS and the checks that wait on them were still
+running when this was written, so the top's verdict of run P13 is not
+recorded.
+The lane partition passes every check but one: a single scan-input hold
+path misses by 0.0018 ns at the fast corner. Run P14, the lane alone on
+commit `5402282`, read the same path at -0.0016 ns. The own checks pass but
+two: the core clock skew across the levels (0.724 ns against 0.7) and hold
+across the levels (-0.008 ns inside a partition). Each miss stands in
+`signoff/pending` with its figure and cause. No release has been made.
 
-**RTL freeze.** The RTL is frozen at commit `1e93eb7`, and run P10 was
-built from it unchanged. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+**RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
+landed since, with its reason: the ring node now sees the core reset on
+`ring_clk` edges only (design review finding R2-7).
 
 ## Targets
 
@@ -39,22 +42,31 @@ far. Each figure names the run or check that produced it (runs are recorded in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.574 ns, hold +0.051 ns, all corners, both modes | sign-off of run P11, `slack` |
-| Core clock, top | 8.695 ns (115 MHz) | setup +0.275 ns; hold -0.122 ns slow (1 endpoint), -0.085 ns fast (30), missed | sign-off of run P10, `slack` |
-| Timing across the levels | met | setup +0.616 ns slow, hold -0.098 ns fast inside the top (+0.174 ns across partitions), missed | `make flat-timing-slow`, `flat-timing-fast`, run P10 |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc` check |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.801 ns; hold -0.0018 ns at one scan input (fast corner), missed | sign-off `slack`, run P13 |
+| Core clock, top | 8.695 ns (115 MHz) | setup and hold met at every corner, both modes (39 of 39 items) | sign-off `slack`, run P13 |
+| Timing across the levels | met | setup +0.856 ns slow; hold -0.008 ns fast inside a partition (+0.015 ns across partitions), missed | `make flat-timing-slow`, `flat-timing-fast`, run P13 |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc` |
 | Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained` |
-| Utilization per partition | 52% | 50.6% routed | `make floorplan-figures`, run P10 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make top-check` |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P10 |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 1.94 to 3.09 ns (top 0.80, partition 2.26); skew 1.145 ns, missed (1.100 ns inside a partition, share 0.3) | `make clock-tree-check`, run P10 |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.67% + 0.71%, VSS 0.72% + 0.39%, VDDA 0.01% | `make ir-split`, sign-off `ir` of run P10 |
-| Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles` |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples, both levels | bench run `throughput`, figures `bench_lane_lost_cycles_per_retire`, `bench_short_row_lost_cycles_per_retire` |
-| Frame-end cost | 1,250 core cycles | 1,171 (top), 1,172 (lane) | bench run `frame_end`, figure `bench_frame_end_cycles` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (lane) | sign-off `mutants` of run P10 |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.7% (top), 99.4% (lane) | sign-off `coverage` of run P10 |
-| Placed cells | about 73,000 | 86,775 (35,023 top, 12,938 a partition) | sign-off `placement` of run P10 |
+| Port-register skew | 0.5 ns | lane within; top `bf_clk` 0.748 ns, missed | sign-off `clocks`, run P13 |
+| Clock slew | 150 ps (typical) | lane within; top 191 ps at 47 pins, missed | sign-off `clocks`, run P13 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P13 |
+| Utilization per partition | 52% within 1 point | 52.7% routed | `make floorplan-figures`, run P13 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P13 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P13 |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.120 to 3.844 ns; skew 0.724 ns, missed (partition 0.260 of its 0.3, partition pins 0.009) | `make clock-tree-check`, run P13 |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.96% + 0.33%, VSS 0.82% + 0.41%, VDDA 0.01% | `make ir-split`, run P13 |
+| Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples, both levels | bench run `throughput`, run P13 |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 (with the partition bench); top passed (figures in the run's report, not copied) | sign-off `mutants`, run P13 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top passed | sign-off `coverage`, run P13 |
+| Placed cells | 86,797 (specification, Size) | lane 13,772; top not read from run P13 | sign-off `placement`, run P13 |
+
+The plan gave about 73,000 placed cells. The specification, Section Size,
+corrects the planned size to the counts measured on run P10 and gives their
+causes (tie cells for storage flip-flops without reset, repair and clock
+buffers, boundary diodes, hold buffers). The design is neither padded nor
+cut.
 
 ## Own checks
 
