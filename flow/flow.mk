@@ -64,8 +64,9 @@ LANE_ROUTE_INPUTS = $(FLOW_STAMP)/lane-place.inputs \
                     $(VVP_ROOT)/flow/block_antennas.tcl \
                     $(VVP_ROOT)/flow/vvp_lane/route.mk \
                     $(VVP_ROOT)/flow/vvp_lane/post_cts.tcl \
-                    $(VVP_ROOT)/flow/vvp_lane/post_global_route.tcl \
-                    $(sort $(wildcard $(VVP_ROOT)/flow/vvp_lane/clock_*.tcl))
+                    $(VVP_ROOT)/flow/post_global_route.tcl \
+                    $(VVP_ROOT)/flow/clock_wire.tcl \
+                    $(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
 # The top starts from the placed partition's views while the partition is
 # routed (LANE_ABSTRACT_STAGE=place), and is signed off on the routed one's.
 LANE_ABSTRACT_STAGE ?= final
@@ -93,9 +94,11 @@ TOP_PLACE_INPUTS = $(FLOW_STAMP)/top-floorplan.inputs \
 TOP_ROUTE_INPUTS = $(FLOW_STAMP)/top-place.inputs \
                    $(VVP_ROOT)/flow/post_cts.tcl \
                    $(VVP_ROOT)/flow/vvp/pre_cts.tcl \
+                   $(VVP_ROOT)/flow/clock_wire.tcl \
                    $(VVP_ROOT)/flow/vvp/post_cts.tcl \
                    $(VVP_ROOT)/flow/vvp/fastroute.tcl \
                    $(VVP_ROOT)/flow/vvp/pre_global_route.tcl \
+                   $(VVP_ROOT)/flow/post_global_route.tcl \
                    $(VVP_ROOT)/flow/block_antennas.tcl \
                    $(VVP_ROOT)/flow/vvp/route.mk
 

@@ -241,7 +241,11 @@ proc vvp_cone {net} {
 }
 
 # Chain of buffers ahead of the given loads of one net, long enough for
-# the delay in ns
+# the delay in ns. Each new buffer goes between the last one and the loads,
+# so the last stage drives the loads: in run P13 that was a sg13g2_buf_2 on
+# eight registers, and 47 such leaf pins read 151 to 191 ps of clock slew
+# at the typical corner against 150. The stage next to the loads is a
+# sg13g2_buf_8 for more than two loads, a sg13g2_buf_4 for fewer.
 proc vvp_delay_loads {name iterms delay} {
     set stages [expr {max(1, int(round($delay / 0.12)))}]
     set pins {}
@@ -250,7 +254,11 @@ proc vvp_delay_loads {name iterms delay} {
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
         incr ::vvp_delay_count
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+        set cell sg13g2_buf_2
+        if {$stage == $stages - 1} {
+            set cell [expr {[llength $pins] > 2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins \
             -buffer_name ${name}_delay_$::vvp_delay_count \
             -net_name ${name}_delay_${::vvp_delay_count}_net
     }
@@ -396,14 +404,31 @@ proc vvp_port_register_pins {clock pattern} {
     return $found
 }
 
-# Port registers of the beamformer and frame-buffer links, held to 0.3 ns
-# against sign-off's 0.5 from their mean
+# Port registers of the beamformer and frame-buffer links. Sign-off holds
+# them within 0.5 ns of the mean arrival at all of the clock's registers, not
+# at the port registers alone: in run P13 the 134 bf_clk port registers sat
+# at 1.26 to 1.46 ns and the 3,584 input-FIFO storage registers, behind their
+# entry clock gates, at 1.91 to 2.20 ns, so the mean was 2.01 ns and 120
+# port registers were more than 0.5 ns early. Every register of the clock
+# (write pointer, synchronizers and flush logic with the port registers)
+# is brought within 0.3 ns below the median arrival, which lies among the
+# storage registers, so that the write side keeps one latency.
 foreach {clock pattern} {bf_clk bf* fb_clk fb*} {
     set pins [vvp_port_register_pins $clock $pattern]
     if {[llength $pins] == 0} {
         error "post_cts: no $clock port registers found"
     }
-    vvp_balance_clock_pins ${clock}_port $clock $pins 0.3 100 8
+    set all_pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    vvp_balance_clock_pins ${clock}_all $clock $all_pins 0.3 50 8
+    set mean [mean_arrival $all_pins]
+    set far 0
+    foreach pin $pins {
+        if {abs([vvp_clock_arrival $pin] - $mean) > 0.3} {
+            incr far
+        }
+    }
+    puts [format "post_cts: %s, %d port registers, mean arrival of %d registers %.3f ns, %d more than 0.3 ns away" \
+        $clock [llength $pins] [llength $all_pins] $mean $far]
 }
 
 # Every other core_clk register of the top within 0.3 ns of the 98th

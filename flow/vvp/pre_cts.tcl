@@ -7,6 +7,9 @@
 # tree would leave the top's registers that much early. So the partition
 # pins get a trunk of their own after the tree is built (post_cts.tcl), and
 # the top's tree is delayed to meet them.
+# Clock wires as the routed top reads them (clock_wire.tcl)
+source $::env(VVP_ROOT)/flow/clock_wire.tcl
+
 set block [ord::get_db_block]
 set ::vvp_lane_clock_net ""
 set ::vvp_lane_clock_pins {}

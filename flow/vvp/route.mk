@@ -38,6 +38,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # cells since the PLL column is blocked.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# That repair ran without margins and came before the antenna repair, whose
+# jumpers and diodes added wire and capacitance: run P13 ended with four
+# slew and six capacitance misses at the slow corner (a clock gate enable
+# on a 400 um net, geometry-table outputs). The global route's repair keeps
+# 20% of margin, and a second repair follows the diodes.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
 # The metrics report after global routing had not ended after 12 minutes
 # (its path search meets the test mux ahead of the clock's reference pin).
 # Sign-off times the top itself.

@@ -77,5 +77,23 @@ foreach pin $port_pins {
 puts [format "post_cts: %d port registers, mean clock arrival %.3f ns, %d delay buffers, %d still early" \
     [llength $port_pins] $mean $delayed $early]
 
+# Input port hold: the port budgets count from the mean arrival, and the
+# registers that take the inputs arrive up to 0.12 ns after it on the routed
+# partition at the fast corner, against the flow's estimate (run P13:
+# scan_in[1] to input_flags[1] at -0.002 ns after a repair to 0.1 ns). The
+# flow's repairs see 0.15 ns more hold uncertainty at the clock pins of the
+# registers that take the inputs; sign-off reads the SDC alone.
+set input_pins {}
+foreach pin $port_pins {
+    if {[string match input_* [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend input_pins $pin
+    }
+}
+if {[llength $input_pins] == 0} {
+    error "post_cts: no input registers found"
+}
+set_clock_uncertainty -hold 0.2 $input_pins
+puts "post_cts: [llength $input_pins] input registers repaired with 0.2 ns of hold uncertainty"
+
 detailed_placement
 source $::env(VVP_ROOT)/flow/post_cts.tcl

@@ -6,7 +6,7 @@
 # carries no antenna values for the top to judge by
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 export VVP_ANTENNA_SIDE     = block
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vvp_lane/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # One tree for registers and SRAMs. The tree builder's latency balancing is
 # left on, so each gated branch gets delay buffers ahead of its clock gate up
@@ -19,7 +19,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 100 -sink_clustering_size 8
 
 # Clock wires as global routing reads them
-export PRE_CTS_TCL = $(FLOW_DIR)/vvp_lane/clock_wire.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_wire.tcl
 
 # Width of the core_clk sink window that clock_balance.tcl closes after the
 # tree, in ns. On global route, 0.2 ns there read 0.368 ns and 0.15 ns read
@@ -28,8 +28,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/vvp_lane/clock_wire.tcl
 export VVP_CLOCK_WINDOW = 0.2
 
 # Sign-off's extraction read one fast-corner hold path 0.056 ns worse than
-# the flow's estimate, so the flow repairs hold to 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.1
+# the flow's estimate (run P10), and after a repair to 0.1 ns run P13 still
+# missed by 0.002 ns on the partition alone (scan_in[1] to input_flags[1]) and
+# by 0.008 ns inside u_lane0 in flat timing (a shift path between the end
+# engine's gated branch and the free registers), where the partition's clock
+# pin sees the top's trunk slew instead of the SDC's driver. The flow repairs
+# hold to 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Port register skew before the shared post-tree repair
 export POST_CTS_TCL = $(FLOW_DIR)/vvp_lane/post_cts.tcl
