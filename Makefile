@@ -67,8 +67,8 @@ signoff:
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	    echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls)"; exit 1; fi
 
-.PHONY: signoff-steps signoff-lane-step signoff-top-step own-checks-step
-signoff-steps: signoff-lane-step signoff-top-step own-checks-step
+.PHONY: signoff-steps signoff-lane-step signoff-top-step own-checks-step analog-supply-step
+signoff-steps: signoff-lane-step signoff-top-step own-checks-step analog-supply-step
 
 signoff-lane-step: lane-final lane-abstract
 	$(MAKE) signoff-lane || touch $(SIGNOFF_STATUS)/signoff-lane.failed
@@ -78,6 +78,10 @@ signoff-top-step: top-final signoff-lane-step
 
 own-checks-step: top-final lane-final
 	$(MAKE) -k own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
+
+# Reads the top's LVS extraction, so it follows the top's run
+analog-supply-step: signoff-top-step
+	$(MAKE) analog-supply || touch $(SIGNOFF_STATUS)/analog-supply.failed
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vvp_lane.toml -j $(JOBS) --out build/signoff/vvp_lane $(SIGNOFF_FLAGS)

@@ -27,7 +27,7 @@ IR_LANE_SPEF    ?= $(LANE_SPEF)
 IR_TOP_ODB      ?= $(CHECKS_TOP)/6_final.odb
 IR_TOP_SPEF     ?= $(TOP_SPEF)
 
-.PHONY: checks flat-timing-slow flat-timing-fast clock-tree-check floorplan-figures pll-halo ir-split
+.PHONY: checks flat-timing-slow flat-timing-fast clock-tree-check floorplan-figures pll-halo ir-split analog-supply
 
 checks: flat-timing-slow flat-timing-fast clock-tree-check floorplan-figures pll-halo ir-split
 
@@ -63,3 +63,17 @@ ir-split:
 	@rm -f $(CHECKS_DIR)/ir_split_lane.txt
 	@$(CHECKS_RUN) openroad $@-lane $(CHECKS_ROOT)/scripts/ir_split.tcl lane $(IR_LANE_ODB) $(IR_LANE_SPEF) $(CHECKS_DIR)/ir_split_lane.txt
 	@$(CHECKS_RUN) openroad $@-top $(CHECKS_ROOT)/scripts/ir_split.tcl top $(IR_TOP_ODB) $(IR_TOP_SPEF) $(CHECKS_DIR)/ir_split_lane.txt
+
+# ============================================================================
+# Analog supply in the top's LVS extraction
+# ============================================================================
+
+# Reads what sign-off's LVS extracted from the top, so it runs after the
+# top's sign-off: VDDA and VSSA each join only their north pin and the PLL.
+ANALOG_EXT ?= $(CHECKS_ROOT)/build/signoff/vvp/lvs/vvp.ext
+ANALOG_DEF ?= $(CHECKS_ROOT)/build/signoff/vvp/layout/final.def
+
+analog-supply:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 $(CHECKS_ROOT)/scripts/analog_supply.py $(ANALOG_EXT) $(ANALOG_DEF) 2>&1 | tee $(CHECKS_DIR)/$@.log; \
+	    test $${PIPESTATUS[0]} -eq 0

@@ -92,6 +92,22 @@ logic regions and the repair on the global route, where run P12 (leaf
 balancing) missed setup by 1.306 ns. The ``clocks`` and ``electrical``
 misses remain, each in the pending list with its cause.
 
+The run went on after this record was first written, and ended with the
+session at about 20:35, before the DRC decks had finished, so the top has
+no verdict. One more check had ended by then:
+
+::
+
+   ERROR lvs          11 of 12 items passed, 1145 s
+         error inside/vvp_lane: nothing shows that this macro is clean: give its SPICE as netlist,
+               or give its gds and sign that off first
+
+Sign-off takes a partition's GDS as clean only once the partition's own run
+says PASS, and run P13's lane said FAIL on its one hold endpoint; the top's
+``lvs`` therefore depends on that fix too. The hand-off views, which the
+run was to build after sign-off, were not built. The routed top database of
+run P13 was kept and read for the fixes of run P15.
+
 1.3 Own checks
 --------------
 

@@ -82,6 +82,7 @@ input, as its header records.
 | `make clock-tree-check` | insertion from the PLL pin and skew across the levels against their split |
 | `make floorplan-figures`, `make pll-halo` | utilization per partition, channel widths, the PLL halo |
 | `make ir-split` | IR drop of each level against its share, and `VDDA` |
+| `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
 ## Layout of the repository
