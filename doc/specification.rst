@@ -231,12 +231,16 @@ specification, Section 9.2).
 5.1 Partition
 -------------
 
-A partition is 1,900 by 885 um. Its instance area is the four 2P macros
-(4 x 685.49 x 219.77 um = 602,600 um2) and about 15,000 standard cells of
-18 um2 on average, scan included (270,000 um2), so its utilization is
-872,600 / 1,681,500 = 52%. Utilization is the area of standard cells and
-macros over the core area, as ``report_design_area`` gives it on the routed
-database.
+A partition is 1,900.80 by 861.84 um (1,638,185 um2, within the outline
+goal of 1,640,000 um2). Its instance area is the four 2P macros
+(4 x 685.49 x 219.77 um = 602,600 um2) and the standard cells, 238,555 um2
+at the RTL freeze and about 251,000 um2 once routed with its clock tree,
+scan and repair buffers, so its utilization is about 52% of its core
+(1,620,530 um2), within one point of the target. Utilization is the area of
+standard cells and macros over the core area, as ``report_design_area``
+gives it on the routed database. The partition was 884.52 um high at first;
+the 22.68 um taken off its height went to the spine, and the top's outline
+stayed as it was.
 
 The four SRAMs stand at the outer end of the partition in two rows with their
 pin edges facing a logic channel, and the lane datapath sits at the inner end
@@ -312,6 +316,27 @@ Skew (ns)                           0.3    0.3        0.1
 
 SRAM clock pins sit in the early part of their level's skew window, which
 helps the hold of their inputs and the setup of their read data.
+
+The tree builder balances gated branches against free ones only on their
+average latency, so both levels balance their leaves after it:
+
+- Partition: leaf groups that arrive before the window get a chain of delay
+  cells ahead of a ``sg13g2_buf_4`` at their clock pins, until every
+  ``core_clk`` sink lies in a window of 0.2 ns on the flow's estimate,
+  which leaves room for the difference to the routed partition.
+- Top: every register of ``core_clk`` is brought within 0.25 ns below the
+  98th percentile of their arrivals, and every register of ``bf_clk`` within
+  0.3 ns below the median, which lies among the input-FIFO storage
+  registers behind their entry clock gates. Port budgets count from the
+  mean arrival at all of a clock's registers, so the port registers must
+  arrive with the storage, not ahead of it. The stage of a delay chain next
+  to the registers is a strong buffer, to keep the clock slew within 150 ps
+  at the typical corner.
+- Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
+  that matched the routed clock arrivals, in place of the platform's.
+
+The SRAMs' input hold of about 1 ns at the slow corner is met with delay in
+the data paths, not with SRAM clocks early beyond their level's window.
 
 7. Timing Budgets
 =================
