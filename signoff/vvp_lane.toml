@@ -44,7 +44,7 @@ gds   = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/vvp_lane.sdc"]
+sdc  = ["constraints/vvp_lane.sdc", "constraints/vvp_lane_scan_func.sdc"]
 vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
