@@ -52,9 +52,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Slew, capacitance and fanout first, then hold with a margin for the
-# difference between the flow's timing and sign-off's
+# Slew, capacitance and fanout first, then setup and hold with a margin for
+# the difference between the flow's timing and sign-off's. Run P15's top
+# ended with eight geometry-table outputs over the macro's 64 fF once the
+# detailed route's antenna diodes were on them (up to 74.7 fF), and one
+# input-FIFO read path 0.176 ns short of setup behind a string of twelve
+# sg13g2_buf_1 fanout buffers.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 # A resized cell is free to move, since it may no longer fit its place
 foreach inst [$block getInsts] {
