@@ -52,6 +52,56 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM outputs whose loads lie more than 50 um from the pin get a buffer
+# beside the pin, which then drives the wire and the diodes on it. On run
+# P15's top, repair_design on the routed nets counted the geometry table's
+# outputs as repaired and left eight at up to 74.7 fF, with the detailed
+# route's antenna diodes, against the macro's 64 fF.
+set sram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set loads {}
+        set far 0.0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                lassign [[$other getInst] getLocation] load_x load_y
+                set far [expr {max($far, abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $pin_y))}]
+            }
+        }
+        if {![llength $loads] || $far <= 50.0} {
+            continue
+        }
+        if {[$pin_box yMax] >= [$box yMax] - $dbu} {
+            set y [expr {[$box yMax] / double($dbu) + 4.0}]
+        } else {
+            set y [expr {[$box yMin] / double($dbu) - 4.0}]
+        }
+        incr sram_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -buffer_name eco_sram_out_$sram_buffers -net_name eco_sram_out_${sram_buffers}_net
+        set buffer [$block findInst eco_sram_out_$sram_buffers]
+        if {$buffer eq "NULL"} {
+            error "eco: buffer eco_sram_out_$sram_buffers was not created"
+        }
+        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "eco: $sram_buffers SRAM outputs buffered at the macro"
+
 # Slew, capacitance and fanout first, then setup and hold with a margin for
 # the difference between the flow's timing and sign-off's. Run P15's top
 # ended with eight geometry-table outputs over the macro's 64 fF once the
