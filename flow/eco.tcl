@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
         set far 0.0
         foreach other [$net getITerms] {
             if {[$other isInputSignal]} {
-                lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                lappend loads $other
                 lassign [[$other getInst] getLocation] load_x load_y
                 set far [expr {max($far, abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $pin_y))}]
             }
@@ -89,15 +89,21 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {[$box yMin] / double($dbu) - 4.0}]
         }
+        # The buffer is made in the database (the resizer's insert_buffer
+        # stopped here with a floating-point exception in the placer), and
+        # takes every load of the pin's net
         incr sram_buffers
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-            -buffer_name eco_sram_out_$sram_buffers -net_name eco_sram_out_${sram_buffers}_net
-        set buffer [$block findInst eco_sram_out_$sram_buffers]
-        if {$buffer eq "NULL"} {
-            error "eco: buffer eco_sram_out_$sram_buffers was not created"
-        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_sram_out_$sram_buffers]
         $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
         $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        set out_net [odb::dbNet_create $block eco_sram_out_${sram_buffers}_net]
+        foreach other $loads {
+            $other disconnect
+            $other connect $out_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out_net
     }
 }
 puts "eco: $sram_buffers SRAM outputs buffered at the macro"
