@@ -108,6 +108,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered at the macro"
 
+# The new nets get their global routes, and the repairs below time the
+# level on the global route's parasitics: with sign-off's SPEF loaded, the
+# edited nets left the estimator inconsistent (EST-0104). The setup margin
+# of 0.1 ns covers the difference.
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_check_types -max_capacitance -violators
+
 # Slew, capacitance and fanout first, then setup and hold with a margin for
 # the difference between the flow's timing and sign-off's. Run P15's top
 # ended with eight geometry-table outputs over the macro's 64 fF once the
