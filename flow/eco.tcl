@@ -22,19 +22,11 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-# Sign-off's own extraction of the routed level, one file a corner, when
-# VVP_ECO_SPEF_DIR names a sign-off run's parasitics folder. The router's
-# estimate alone left hold misses that sign-off saw (run P9).
-if {[info exists ::env(VVP_ECO_SPEF_DIR)] && $::env(VVP_ECO_SPEF_DIR) ne ""} {
-    foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-        set spef $::env(VVP_ECO_SPEF_DIR)/$file.spef
-        if {![file exists $spef]} {
-            error "eco: $spef not found"
-        }
-        read_spef -corner $corner $spef
-    }
-    puts "eco: sign-off parasitics from $::env(VVP_ECO_SPEF_DIR)"
-}
+# The repairs time the level on the global route's parasitics. With
+# sign-off's own SPEF read in (VVP_ECO_SPEF_DIR, as run P10's ECO did), the
+# edits below left the estimator inconsistent (EST-0104), so the margins
+# below take the difference that sign-off showed instead: run P15's worst
+# setup path read 0.196 ns worse at sign-off than on the global route.
 report_worst_slack -min
 
 # Every placed cell is locked through the repairs, so that legalisation
@@ -108,10 +100,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered at the macro"
 
-# The new nets get their global routes, and the repairs below time the
-# level on the global route's parasitics: with sign-off's SPEF loaded, the
-# edited nets left the estimator inconsistent (EST-0104). The setup margin
-# of 0.1 ns covers the difference.
+# The new nets get their global routes before the repairs.
 global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -125,7 +114,7 @@ report_check_types -max_capacitance -violators
 # input-FIFO read path 0.176 ns short of setup behind a string of twelve
 # sg13g2_buf_1 fanout buffers.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 # A resized cell is free to move, since it may no longer fit its place
 foreach inst [$block getInsts] {
