@@ -17,10 +17,9 @@ The block holds four copies of the hardened partition ``vvp_lane``, one
 1P 256x64 SRAM and the PLL. The ports and registers are specified in the
 interface specification and the implementation in the specification.
 
-Figures marked with a run come from that run and will be renewed from the
-release run. The views of run P10 were gathered from its flow results and
-its sign-off parasitics. The partition outline changed after run P10
-(Section 3.1), so the pin positions of Section 3.2 hold for run P10 only.
+Figures marked with a run come from that run. The figures of these notes
+are run P15's, the clean run from which release 1.0 is made, and its views
+were gathered from its flow results and its sign-off parasitics.
 
 2. Views
 ========
@@ -179,22 +178,21 @@ end of ``empty_cells.txt``.
 
 The die is 4,080.00 by 2,041.20 um, and its core keeps 1.92 um at the west
 and east edges and 3.78 um at the south and north edges. The macros of run
-P10 are placed as listed below, in um from the die's south-west corner.
+P15 are placed as listed below, in um from the die's south-west corner.
 
 ==================================  ===========  ==========================================
 Instance                            Orientation  Box
 ==================================  ===========  ==========================================
-``u_lane0``                         R0           1.92, 1,152.90 to 1,902.72, 2,037.42
-``u_lane1``                         MY           2,177.28, 1,152.90 to 4,078.08, 2,037.42
-``u_lane2``                         MX           124.32, 3.78 to 2,025.12, 888.30
-``u_lane3``                         R180         2,054.88, 3.78 to 3,955.68, 888.30
+``u_lane0``                         R0           1.92, 1,175.58 to 1,902.72, 2,037.42
+``u_lane1``                         MY           2,177.28, 1,175.58 to 4,078.08, 2,037.42
+``u_lane2``                         MX           124.32, 3.78 to 2,025.12, 865.62
+``u_lane3``                         R180         2,054.88, 3.78 to 3,955.68, 865.62
 ``u_pll``                           R0           1,949.40, 1,881.20 to 2,129.40, 2,021.20
-``u_distributor.u_table.u_macro``   MX           886.08, 892.08 to 1,670.56, 1,010.86
+``u_distributor.u_table.u_macro``   MX           2,409.60, 869.40 to 3,194.08, 988.18
 ==================================  ===========  ==========================================
 
-The partitions of run P10 are 1,900.80 by 884.52 um. From the next run on
-they are 1,900.80 by 861.84 um, the top keeps its outline, and the spine
-between the partition rows grows from 264.60 to 309.96 um.
+The partitions are 1,900.80 by 861.84 um, and the spine between the
+partition rows is 309.96 um high.
 
 3.2 Signal pins
 ---------------
@@ -213,7 +211,7 @@ are placed by edge as follows:
 * South, on Metal4: ``scan_in`` in the west pocket, ``scan_out`` in the east
   pocket and ``scan_en`` at the centre.
 
-The pins of run P10 are listed below, with the span of their centres along
+The pins of run P15 are listed below, with the span of their centres along
 the edge (y on the west and east edges, x on the north and south edges).
 
 .. include:: integration_pins.rst
@@ -247,16 +245,22 @@ and meet no core net.
 4.2 IR drop
 -----------
 
-The static drops of run P10 are listed below against the shares of the
-specification, Section 8.1.
+The static drops of run P15 (``make ir-split``) are listed below against
+the shares of the specification, Section 8.1.
 
 ========  ===========  ===============  ==========  =============
 Supply    Top          Each partition   Total       Limit
 ========  ===========  ===============  ==========  =============
-``VDD``   0.67%        0.71%            1.38%       3% (1.5% each)
-``VSS``   0.72%        0.39%            1.11%       3% (1.5% each)
+``VDD``   0.98%        0.33%            1.31%       3% (1.5% each)
+``VSS``   0.71%        0.41%            1.13%       3% (1.5% each)
 ``VDDA``  0.01%                         0.01%       2%
+``VSSA``  0.01%                         0.01%       2%
 ========  ===========  ===============  ==========  =============
+
+In the LVS extraction of the top of run P15, ``VDDA`` and ``VSSA`` are
+nets of their own: each joins only its north pin and the PLL's pin of the
+same name (``make analog-supply``, which reads the extraction that
+sign-off's LVS leaves).
 
 5. Keep-outs and PLL Halo
 =========================
@@ -413,7 +417,7 @@ an undefined state, so test mode is left as follows:
 
 The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``,
 each of one clock domain, with ``scan_en`` as the shift enable and the clock
-gates' test enable. The chains of run P10 are listed below, with ``k`` the
+gates' test enable. The chains of run P15 are listed below, with ``k`` the
 lane. They hold 14,868 flip-flops in all.
 
 ==========================  ==========  ==============  ================
@@ -485,24 +489,20 @@ partition's own SDC departs from the split.
 11. Open Misses
 ===============
 
-The misses of the clean run P13 are listed below, as the sign-off pending
-list holds them. The other figures of these notes are run P10's, and are
-to be renewed from the release run.
+The misses of run P15 are listed below, as the sign-off pending list holds
+them. The lane partition is signed off.
 
 =================================  ======================================================================
 Check                              Miss
 =================================  ======================================================================
-Partition hold, fast corner        1 of 3,803 endpoints at -0.0018 ns, ``scan_in[1]`` to a scan input
-Top electrical                     4 pins over the slew limit at the slow corner (2.75 ns against 2.507)
-                                   and 6 over capacitance (geometry table read data, 78.8 fF against 64)
-Top clocks                         ``bf_clk`` port registers 0.748 ns from their mean (limit 0.5), and 47
-                                   clock pins at 191 ps of slew against 150 (typical)
-Core clock skew                    0.724 ns across the levels against 0.7 (own clock tree check)
-Hold across the levels             -0.008 ns inside a partition (own flat timing check)
+Top setup, slow corner             1 of 14,629 endpoints at -0.176 ns, an input-FIFO read path
+Top electrical                     8 geometry-table outputs over the macro's 64 fF (up to 74.7 fF)
+Top DRC                            one ``M4.d`` fault reported at a partition pin (1,942.0, 864.4 um);
+                                   one deck had not ended when these notes were written
+Core clock skew split              0.473 ns across the levels (limit 0.7), but 0.169 ns between the levels
+                                   against 0.1, and 12 SRAM clock pins in the late half of their window
+Flat setup                         -0.002 ns on the same top read path
 =================================  ======================================================================
-
-The top's DRC, LVS and the checks that wait on them had not ended when
-these notes were written, so their verdicts for run P13 are not given.
 
 The following also stand open for integration:
 

@@ -210,6 +210,28 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 52.7%
      - 13,775
+   * - P15
+     - ``vvp_lane``
+     - clean run after the P13 fixes, full sign-off: FAIL on one func setup
+       path into a scan data pin; PASS after the scan-input exception
+     - +0.605 (sign-off, slow; -0.089 before the exception)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.96%
+     - 14,064
+   * - P15
+     - ``vvp``
+     - clean run after the P13 fixes, full sign-off: slack and electrical
+       fail, DRC not ended when recorded
+     - -0.176 (sign-off, slow, 1 endpoint)
+     - -0.176
+     - met (sign-off, all corners)
+     - 0
+     - 0 routing violations; one M4.d fault reported, one deck running
+     - 8,328,096 um2
+     - not read
 
 2. Records
 ==========
@@ -223,3 +245,4 @@ figures of the routed lane are sign-off's, at every corner.
 * P10 and P11: clean sign-off of both levels, the partition again
 * P12: lane outline, top regions and clock balancing
 * P13 and P14: clean sign-off on the new outline
+* P15: clean sign-off after the P13 fixes, the release run

@@ -4,16 +4,16 @@ vvp_lane,bench_lane_lost_cycles_per_retire,32
 vvp_lane,bench_retire_latency_cycles,32
 vvp_lane,bench_ring_latency_cycles,68
 vvp_lane,bench_short_row_lost_cycles_per_retire,32
-vvp_lane,cell_area_um2,251004
+vvp_lane,cell_area_um2,255696
 vvp_lane,core_area_um2,1.62053e+06
 vvp_lane,die_area_um2,1.63819e+06
-vvp_lane,excepted_endpoints,3044
-vvp_lane,exceptions,10
-vvp_lane,hold_slack_ns,-0.001773
+vvp_lane,excepted_endpoints,3052
+vvp_lane,exceptions,11
+vvp_lane,hold_slack_ns,0.034931
 vvp_lane,max_delays_ns,8.695
 vvp_lane,period_ns,8.695
-vvp_lane,power_mw,12.6857
-vvp_lane,setup_slack_ns,0.800826
+vvp_lane,power_mw,12.7273
+vvp_lane,setup_slack_ns,0.605335
 vvp_lane,synth_cells,8628
-vvp_lane,timed_endpoints,9652
-vvp_lane,wire_length_um,673975
+vvp_lane,timed_endpoints,9644
+vvp_lane,wire_length_um,693141

@@ -9,26 +9,36 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P13](runs/vvp_routed.png)
+![Routed top level, run P15](runs/vvp_routed.png)
 
-![Routed lane partition, run P13](runs/vvp_lane_routed.png)
+![Routed lane partition, run P15](runs/vvp_lane_routed.png)
 
-**Status: not signed off.** Run P13 is one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `2f9fe15`: both levels
+**Status: not signed off.** Run P15 is the release run: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `437dcd4`, both levels
 from RTL to GDS, the `signoff` command on each in both modes at three
-corners, and the own checks (record in [runs/](runs/runs.rst), Runs P13 and
-P14). The top meets setup and hold at every corner in both modes, and
-misses `clocks` (`bf_clk` port-register skew 0.748 ns against 0.5, clock
-slew 191 ps at 47 pins against 150) and `electrical` (4 slew and 6
-capacitance pins). Its DRC, LVS and the checks that wait on them were still
-running when this was written, so the top's verdict of run P13 is not
-recorded.
-The lane partition passes every check but one: a single scan-input hold
-path misses by 0.0018 ns at the fast corner. Run P14, the lane alone on
-commit `5402282`, read the same path at -0.0016 ns. The own checks pass but
-two: the core clock skew across the levels (0.724 ns against 0.7) and hold
-across the levels (-0.008 ns inside a partition). Each miss stands in
-`signoff/pending` with its figure and cause. No release has been made.
+corners, and the own checks (record in [runs/](runs/runs.rst), Run P15).
+
+* The lane partition `vvp_lane` is signed off: **SIGNOFF PASS** (28 checks),
+  in a second sign-off run on the same databases at commit `15383f1`. Its
+  first run failed on one func setup path into a scan data pin (-0.089 ns),
+  which is false in func; the exception with its proof is read by sign-off
+  only, and the flow's inputs did not change.
+* The top `vvp` is not signed off. Of its checks that had ended when this
+  was written, `slack` misses one setup endpoint by 0.176 ns (an input-FIFO
+  read path) and `electrical` eight geometry-table outputs over the macro's
+  64 fF (up to 74.7 fF); `clocks` (port-register skew and clock slew, the
+  misses of run P13), `lvs`, `ir`, `bench`, `coverage`, `mutants` and the
+  other timing checks pass. One DRC deck had reported one Metal4 area fault
+  at a partition pin (`M4.d`, 0.11 um2 at 1,942.0, 864.4 um), and another
+  deck was still running, so the top's DRC has no verdict here.
+* The own checks pass but two: the split of the core clock skew (0.473 ns
+  across the levels against 0.7, but 0.169 ns between the levels against
+  0.1, and 12 SRAM clock pins in the late half of their window) and flat
+  setup (-0.002 ns on the same top read path).
+
+Each miss stands in `signoff/pending` with its figure and cause. Release
+1.0 names the commit that records run P15; it is made from the best routed
+databases, run P15's, with the misses above open.
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
@@ -36,31 +46,33 @@ landed since, with its reason: the ring node now sees the core reset on
 
 ## Targets
 
-The targets of the requirements are listed against the figures measured so
-far. Each figure names the run or check that produced it (runs are recorded in
-[runs/](runs/runs.rst)).
+The targets of the requirements are listed against the figures of run P15
+(commit `437dcd4`, the lane's sign-off at `15383f1`). Each figure names the
+check that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.801 ns; hold -0.0018 ns at one scan input (fast corner), missed | sign-off `slack`, run P13 |
-| Core clock, top | 8.695 ns (115 MHz) | setup and hold met at every corner, both modes (39 of 39 items) | sign-off `slack`, run P13 |
-| Timing across the levels | met | setup +0.856 ns slow; hold -0.008 ns fast inside a partition (+0.015 ns across partitions), missed | `make flat-timing-slow`, `flat-timing-fast`, run P13 |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc` |
-| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained` |
-| Port-register skew | 0.5 ns | lane within; top `bf_clk` 0.748 ns, missed | sign-off `clocks`, run P13 |
-| Clock slew | 150 ps (typical) | lane within; top 191 ps at 47 pins, missed | sign-off `clocks`, run P13 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P13 |
-| Utilization per partition | 52% within 1 point | 52.7% routed | `make floorplan-figures`, run P13 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P13 |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P13 |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.120 to 3.844 ns; skew 0.724 ns, missed (partition 0.260 of its 0.3, partition pins 0.009) | `make clock-tree-check`, run P13 |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.96% + 0.33%, VSS 0.82% + 0.41%, VDDA 0.01% | `make ir-split`, run P13 |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P15 |
+| Core clock, top | 8.695 ns (115 MHz) | setup -0.176 ns at one endpoint (slow corner), missed; hold met | sign-off `slack`, run P15 |
+| Timing across the levels | met | setup -0.002 ns at the same top path, missed (+0.877 ns across partitions); hold +0.007 ns | `make flat-timing-slow`, `flat-timing-fast`, run P15 |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P15 |
+| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P15 |
+| Port-register skew | 0.5 ns | lane 0.113 ns; top within (`clocks` passed, 28 of 28) | sign-off `clocks`, run P15 |
+| Clock slew | 150 ps (typical) | lane 89.5 ps; top within | sign-off `clocks`, run P15 |
+| Slew, capacitance, fanout | Liberty's limits | lane met; top 8 capacitance pins over (74.7 fF against 64), missed | sign-off `electrical`, run P15 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P15 (lane) |
+| Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P15 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P15 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P15 |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 2.907 to 3.379 ns; skew 0.473 ns; split missed (between levels 0.169 ns against 0.1) | `make clock-tree-check`, run P15 |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.98% + 0.33%, VSS 0.71% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P15 |
+| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P15 |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples, both levels | bench run `throughput`, run P13 |
-| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 (with the partition bench); top passed (figures in the run's report, not copied) | sign-off `mutants`, run P13 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top passed | sign-off `coverage`, run P13 |
-| Placed cells | 86,797 (specification, Size) | lane 13,772; top not read from run P13 | sign-off `placement`, run P13 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P15 (lane) |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top passed | sign-off `mutants`, run P15 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top passed | sign-off `coverage`, run P15 |
+| Placed cells | 86,797 (specification, Size) | lane 14,064 | sign-off `placement`, run P15 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
