@@ -100,10 +100,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered at the macro"
 
-# The new nets get their global routes before the repairs.
+# The new nets get their global routes before the repairs, which time the
+# level on placement parasitics: on the global route's, the nets made here
+# left the estimator inconsistent (EST-0104).
 global_route -end_incremental
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_check_types -max_capacitance -violators
 
