@@ -111,26 +111,26 @@ lines of the project's SDC are appended to each file.
 
 Each view is read back by the tool that will use it, as part of ``make
 views``. A read-back that cannot run, or that sees any tool warning while it
-reads, fails. The checks and their results on the views of run P10 are
+reads, fails. The checks and their results on the views of run P15 are
 listed below.
 
 =========================  ===================================================  ==========================================
-Check                      Reads                                                Run P10
+Check                      Reads                                                Run P15
 =========================  ===================================================  ==========================================
-``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.275 ns, hold -0.122 ns
+``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup -0.176 ns, hold +0.252 ns
                            LEF and Liberty (pins compared), top netlist, SPEF
                            and func SDC
-``handoff-readback-typ``   as above, typical corner                             pass, setup +2.463 ns, hold -0.082 ns
-``handoff-readback-fast``  as above, fast corner                                pass, setup +3.394 ns, hold -0.085 ns
-``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 363,722 instances in ``vvp``,
+``handoff-readback-typ``   as above, typical corner                             pass, setup +2.481 ns, hold +0.139 ns
+``handoff-readback-fast``  as above, fast corner                                pass, setup +3.352 ns, hold +0.066 ns
+``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 372,767 instances in ``vvp``,
                            1 1P SRAM, 16 2P SRAMs, empty cells against list     12 empty cells
 ``handoff-budgets``        OpenSTA: flat netlists and SPEF, partition func SDC  pass (Section 10.2)
 =========================  ===================================================  ==========================================
 
 The slack of the read-back is reported and not judged. On the views of run
-P10 it equals that run's sign-off figures in the func mode: setup +0.275 ns
-at the slow corner, and hold -0.122, -0.082 and -0.085 ns at the slow,
-typical and fast corners. The hold misses are listed in Section 11.
+P15 its setup at the slow corner, -0.176 ns, equals that run's sign-off
+figure in the func mode, and hold is met at every corner. The setup miss is
+listed in Section 11.
 
 The SDC writer and the read-back take the standard-cell Liberty from the
 flow's copy of the cell library, as the flow and sign-off do. The PDK's own
@@ -144,7 +144,7 @@ reference register for its ``ring_clk`` budgets than sign-off had.
 The flow's top GDS already holds the partition and SRAM layouts. The merge
 compares every cell that it finds filled with the cell of the same name in
 the partition GDS and the SRAM GDS files of the PDK, and fills a cell that is
-empty from its source. In run P10 every filled cell matched, and only the
+empty from its source. In run P15 every filled cell matched, and only the
 PLL cell was filled. ``vvp/empty_cells.txt`` lists the empty cells with
 the source files that leave each empty as well, and the cells that the merge
 filled. The cells listed below have no layout in ``vvp/vvp.gds``.
@@ -163,11 +163,11 @@ by name. For LVS the PLL is a black box. ``vvp_pll.cdl`` holds an empty
 subcircuit with the LEF's pins. Sign-off takes the PLL as a black box from
 its LEF, Liberty and model, with no layout.
 
-Note that 103 cells below the top in the flow's GDS hold some shapes twice,
+Note that 106 cells below the top in the flow's GDS hold some shapes twice,
 because the flow's merge adds a cell that two GDS files share by name once
 from each (standard cells from the partition's GDS and the cell library's
 GDS, SRAM leaf cells from both SRAM files). The copies are identical, and
-DRC and LVS of run P10 were clean on this GDS. The cells are listed at the
+LVS of run P15 was clean on this GDS; its DRC is given in Section 11. The cells are listed at the
 end of ``empty_cells.txt``.
 
 3. Outline and Pins
@@ -299,23 +299,22 @@ Clock              Frequency   Use
 The 115 MHz core clock is made by the PLL and passes the test mux at
 ``u_clock_reset.u_clock_mux.u_cell``, whose output is the root of
 ``core_clk``. The insertion from each clock's source to the top's registers
-on the views of run P10 is given below, the partitions' registers aside. The
+on the views of run P15 is given below, the partitions' registers aside. The
 source of ``core_clk`` is the PLL's ``CLK_OUT`` pin, and the others start at
 their ports.
 
 ==============  ==========  ==================  ========  ==================  ========
 Clock           Registers   Slow, range (ns)    Mean      Fast, range (ns)    Mean
 ==============  ==========  ==================  ========  ==================  ========
-``bf_clk``      3,824       1.731 to 3.367      2.752     0.752 to 1.462      1.205
-``fb_clk``      64          0.739 to 0.770      0.751     0.314 to 0.331      0.320
-``ring_clk``    277         1.143 to 1.500      1.322     0.493 to 0.704      0.584
-``core_clk``    2,819       2.149 to 3.150      2.693     0.948 to 1.400      1.196
+``bf_clk``      3,824       1.791 to 2.121      2.004     0.766 to 0.918      0.862
+``fb_clk``      64          0.693 to 0.734      0.701     0.299 to 0.318      0.303
+``ring_clk``    277         0.966 to 1.120      1.096     0.401 to 0.479      0.463
+``core_clk``    2,819       2.951 to 3.403      3.115     1.302 to 1.453      1.374
 ==============  ==========  ==================  ========  ==================  ========
 
 The outside delays of Section 10.1 count from the mean arrival at the
 registers of the port's domain, so the chip's timing of a link must add the
-mean insertion of its clock. The wide ``bf_clk`` range belongs to the open
-clock miss of Section 11.
+mean insertion of its clock.
 
 7. Resets
 =========
@@ -467,15 +466,15 @@ outside delay on its ``core_clk`` ports and 26.2 ns on its ``ring_clk``
 ports. ``vvp_lane_budget.sdc`` carries these budgets, and
 ``vvp_lane_budget.txt`` sets each beside the worst outside delay that the
 top actually leaves the partition in flat timing of the four copies. The
-figures of run P10 at the slow corner, func mode, are listed below.
+figures of run P15 at the slow corner, func mode, are listed below.
 
 ==========================  ==========  ===========  ===========  ===========================
 Ports                       Clock       Budget (ns)  Flat (ns)    Worst pin
 ==========================  ==========  ===========  ===========  ===========================
-inputs                      core_clk    5.695        2.100        ``u_lane2/in_geometry[40]``
-outputs                     core_clk    5.695        2.006        ``u_lane3/rd_data[25]``
-``ring_in``, valid          ring_clk    26.200       1.082        ``u_lane0/ring_in[3]``
-``ring_out``, valid         ring_clk    26.200       1.496        ``u_lane3/ring_out[4]``
+inputs                      core_clk    5.695        1.690        ``u_lane0/rd_ready``
+outputs                     core_clk    5.695        0.912        ``u_lane0/rd_data[13]``
+``ring_in``, valid          ring_clk    26.200       0.381        ``u_lane0/ring_in[6]``
+``ring_out``, valid         ring_clk    26.200       0.921        ``u_lane3/ring_out[3]``
 ==========================  ==========  ===========  ===========  ===========================
 
 The flat figure is the data arrival at the partition's first leaf pin (for an
