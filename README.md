@@ -97,6 +97,19 @@ input, as its header records.
 | `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, which records run P15. Run P15 is
+its release run; its hand-off views were built by `make handoff
+HANDOFF_RUN=P15` on run P15's databases (integration notes, Section 2),
+and their read-back and the GDS check pass. Release 1.0 is not signed off:
+the lane partition is (SIGNOFF PASS), the top is not, with the misses listed
+above. `signoff run --release` was run on neither level: the top has open
+misses, and the lane's run with the release bars did not fit in the time of
+this release. The view manifest names each sign-off report, so it needs the
+top's report of run P15, which had not been written when the release was
+tagged.
+
 ## Layout of the repository
 
 | Folder | Contents |
