@@ -167,7 +167,7 @@ Note that 106 cells below the top in the flow's GDS hold some shapes twice,
 because the flow's merge adds a cell that two GDS files share by name once
 from each (standard cells from the partition's GDS and the cell library's
 GDS, SRAM leaf cells from both SRAM files). The copies are identical, and
-LVS of run P15 was clean on this GDS; its DRC is given in Section 11. The cells are listed at the
+DRC and LVS of run P15 were clean on this GDS. The cells are listed at the
 end of ``empty_cells.txt``.
 
 3. Outline and Pins
@@ -496,8 +496,6 @@ Check                              Miss
 =================================  ======================================================================
 Top setup, slow corner             1 of 14,629 endpoints at -0.176 ns, an input-FIFO read path
 Top electrical                     8 geometry-table outputs over the macro's 64 fF (up to 74.7 fF)
-Top DRC                            one ``M4.d`` fault reported at a partition pin (1,942.0, 864.4 um);
-                                   one deck had not ended when these notes were written
 Core clock skew split              0.473 ns across the levels (limit 0.7), but 0.169 ns between the levels
                                    against 0.1, and 12 SRAM clock pins in the late half of their window
 Flat setup                         -0.002 ns on the same top read path

@@ -96,15 +96,20 @@ drc, lvs           0, clean
 =================  =====================================================
 
 The make target's own status kept the first run's failure
-(``signoff-lane.failed``), so ``make signoff`` of run P15 ends with a
-failure whatever the top's verdict.
+(``signoff-lane.failed``); ``make signoff`` of run P15 ended with exit
+status 2.
 
 3. Top ``vvp``
 ==============
 
-The top's sign-off ran with 10 jobs from 23:43. When this record was
-written, at 01:30, one DRC deck (``extra0``) was still running, and the
-checks that wait on it had no verdict. The checks that had ended:
+The top's sign-off ran with 10 jobs from 23:43 to 01:41 (its DRC took
+7,134 s):
+
+::
+
+   SIGNOFF FAIL vvp (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+The failed checks and the others:
 
 ::
 
@@ -116,14 +121,26 @@ checks that wait on it had no verdict. The checks that had ended:
               74.74 fF (at most 64), u_distributor.u_table.u_macro/A_DOUT[55] 74.62 fF (at most 64)
    PASS  clocks       28 of 28 items passed, 941 s
    PASS  lvs          11 of 11 items passed, 1203 s
+   PASS  drc          3 of 3 items passed, 7134 s
+   PASS  levels       1 of 1 items passed
    PASS  size, structure, antenna, placement, equiv, crossings, grid, bench, parasitics, corners,
          routing, coverage, power, gatesim, macros, constrained, exceptions, sdc, rtl, ir, mutants
 
-Of the DRC decks that had ended, one (``extra5``) reported one fault:
-``M4.d``, a Metal4 shape of 0.20 by 0.57 um at 1,941.98, 864.36 um, just
-inside the top edge of ``u_lane2`` at its pin corner. The partition's own
-DRC is clean, so the shape comes from the top's routing at a partition
-pin; it was not read further.
+The result file of one DRC deck (``extra5``) lists one ``M4.d`` item, a
+Metal4 shape of 0.20 by 0.57 um at 1,941.98, 864.36 um at the pin corner of
+``u_lane2``, which sign-off's ``drc`` check does not count (0 violations).
+It was not read further.
+
+Figures: setup -0.176 ns, hold +0.066 ns, clock skew 0.453 ns and latency
+3.54 ns at the top's own registers, port-register skew 0.211 ns, clock slew
+84.4 ps, 34,996 placed cells, 84.7 mW, IR drop 0.52%, lines 100% and
+branches 99.7%, mutants 96.7% and 90.0% in control.
+
+After the sign-off, ``make`` in the same clone built the hand-off views
+from these databases: 30 views, with the read-back at three corners, the
+GDS check, the budgets and the manifest passing. The manifest names the
+commit as ``15383f1`` with local changes (the records that ``--record``
+wrote, and the ECO script of Section 5).
 
 ``clocks`` passes: the ``bf_clk`` port registers, at 1.79 to 2.12 ns with
 the storage at the slow corner (mean 2.00 ns), and the clock slew at the

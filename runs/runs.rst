@@ -223,15 +223,15 @@ figures of the routed lane are sign-off's, at every corner.
      - 14,064
    * - P15
      - ``vvp``
-     - clean run after the P13 fixes, full sign-off: slack and electrical
-       fail, DRC not ended when recorded
+     - clean run after the P13 fixes, full sign-off: FAIL on slack (one
+       endpoint) and electrical (eight capacitance pins)
      - -0.176 (sign-off, slow, 1 endpoint)
      - -0.176
      - met (sign-off, all corners)
      - 0
-     - 0 routing violations; one M4.d fault reported, one deck running
+     - 0
      - 8,328,096 um2
-     - not read
+     - 34,996
 
 2. Records
 ==========

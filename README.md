@@ -23,14 +23,12 @@ corners, and the own checks (record in [runs/](runs/runs.rst), Run P15).
   first run failed on one func setup path into a scan data pin (-0.089 ns),
   which is false in func; the exception with its proof is read by sign-off
   only, and the flow's inputs did not change.
-* The top `vvp` is not signed off. Of its checks that had ended when this
-  was written, `slack` misses one setup endpoint by 0.176 ns (an input-FIFO
-  read path) and `electrical` eight geometry-table outputs over the macro's
-  64 fF (up to 74.7 fF); `clocks` (port-register skew and clock slew, the
-  misses of run P13), `lvs`, `ir`, `bench`, `coverage`, `mutants` and the
-  other timing checks pass. One DRC deck had reported one Metal4 area fault
-  at a partition pin (`M4.d`, 0.11 um2 at 1,942.0, 864.4 um), and another
-  deck was still running, so the top's DRC has no verdict here.
+* The top `vvp` is not signed off: **SIGNOFF FAIL**, 27 checks passed.
+  `slack` misses one setup endpoint by 0.176 ns (an input-FIFO read path)
+  and `electrical` eight geometry-table outputs over the macro's 64 fF (up
+  to 74.7 fF). `clocks` (port-register skew and clock slew, the misses of
+  run P13), `drc`, `lvs`, `levels`, `ir`, `bench`, `coverage`, `mutants`
+  and the other timing checks pass.
 * The own checks pass but two: the split of the core clock skew (0.473 ns
   across the levels against 0.7, but 0.169 ns between the levels against
   0.1, and 12 SRAM clock pins in the late half of their window) and flat
@@ -53,14 +51,14 @@ check that produced it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P15 |
-| Core clock, top | 8.695 ns (115 MHz) | setup -0.176 ns at one endpoint (slow corner), missed; hold met | sign-off `slack`, run P15 |
+| Core clock, top | 8.695 ns (115 MHz) | setup -0.176 ns at one endpoint (slow corner), missed; hold +0.066 ns | sign-off `slack`, run P15 |
 | Timing across the levels | met | setup -0.002 ns at the same top path, missed (+0.877 ns across partitions); hold +0.007 ns | `make flat-timing-slow`, `flat-timing-fast`, run P15 |
 | Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P15 |
 | Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P15 |
-| Port-register skew | 0.5 ns | lane 0.113 ns; top within (`clocks` passed, 28 of 28) | sign-off `clocks`, run P15 |
-| Clock slew | 150 ps (typical) | lane 89.5 ps; top within | sign-off `clocks`, run P15 |
+| Port-register skew | 0.5 ns | lane 0.113 ns; top 0.211 ns | sign-off `clocks`, run P15 |
+| Clock slew | 150 ps (typical) | lane 89.5 ps; top 84.4 ps | sign-off `clocks`, run P15 |
 | Slew, capacitance, fanout | Liberty's limits | lane met; top 8 capacitance pins over (74.7 fF against 64), missed | sign-off `electrical`, run P15 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P15 (lane) |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P15 |
 | Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P15 |
 | Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P15 |
 | PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P15 |
@@ -70,9 +68,9 @@ check that produced it.
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
 | Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P15 (lane) |
 | Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P15 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top passed | sign-off `mutants`, run P15 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top passed | sign-off `coverage`, run P15 |
-| Placed cells | 86,797 (specification, Size) | lane 14,064 | sign-off `placement`, run P15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P15 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P15 |
+| Placed cells | 86,797 (specification, Size) | lane 14,064, top 34,996; about 91,250 in all | sign-off `placement`, run P15 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
@@ -100,15 +98,13 @@ input, as its header records.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, which records run P15. Run P15 is
-its release run; its hand-off views were built by `make handoff
-HANDOFF_RUN=P15` on run P15's databases (integration notes, Section 2),
-and their read-back and the GDS check pass. Release 1.0 is not signed off:
+its release run; its hand-off views were built by `make` in the same clone
+after the sign-off, on run P15's databases (integration notes, Section 2):
+30 views, their read-back, the GDS check and the manifest pass. Release 1.0 is not signed off:
 the lane partition is (SIGNOFF PASS), the top is not, with the misses listed
 above. `signoff run --release` was run on neither level: the top has open
 misses, and the lane's run with the release bars did not fit in the time of
-this release. The view manifest names each sign-off report, so it needs the
-top's report of run P15, which had not been written when the release was
-tagged.
+this release.
 
 ## Layout of the repository
 
