@@ -179,7 +179,28 @@ analog-supply              pass      VDDA and VSSA each join only their north pi
 =========================  ========  ==============================================
 
 ``analog-supply`` was run by hand after the top's LVS, since the make
-target of commit ``437dcd4`` did not yet hold it.
+target of commit ``437dcd4`` did not yet hold it. It reads the Magic
+extraction that sign-off's LVS of this run left (``lvs/vvp.ext``) and the
+top's DEF:
+
+::
+
+   VDDA: top pin VDDA (1 shape(s)), instance pins i20713/VDDA, 3 node names
+   VSSA: top pin VSSA (1 shape(s)), instance pins i20713/VSSA, 3 node names
+   PLL instance in the extraction: i20713 (master52x)
+   PASS analog supply: VDDA and VSSA each join only their top pin and the PLL's pin (i20713) in the extracted top
+
+So ``VDDA`` and ``VSSA`` are nets of their own, each joined only to the
+PLL and to its north pin, and sign-off's LVS of the top passes on the same
+extraction. Their static drops are 0.01% each against the 2% limit
+(``make ir-split``: VDDA 0.01%, VSSA 0.01%).
+
+The assembled top GDS of the hand-off (``vvp/vvp.gds``) leaves 12 cells
+empty: the 4 ``RM_IHPSG13_1P_BITKIT_16x2_*`` and 8
+``RM_IHPSG13_2P_BITKIT_16x2_*`` cells, which are empty in the kit's own
+SRAM GDS files. The PLL cell holds the stand-in of its outline and pins,
+since its analog layout is delivered separately (integration notes,
+Section 2.3).
 
 The clock tree check, from its log:
 
