@@ -95,6 +95,16 @@ mutants            30 of 30, control 20 of 20 (with the partition bench)
 drc, lvs           0, clean
 =================  =====================================================
 
+``signoff run signoff/vvp_lane.toml --release -j 6`` on the same databases,
+with its own output folder, then gave:
+
+::
+
+   SIGNOFF PASS vvp_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top was not run with ``--release``: its ``slack`` and ``electrical``
+misses are open.
+
 The make target's own status kept the first run's failure
 (``signoff-lane.failed``); ``make signoff`` of run P15 ended with exit
 status 2.

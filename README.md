@@ -102,9 +102,10 @@ its release run; its hand-off views were built by `make` in the same clone
 after the sign-off, on run P15's databases (integration notes, Section 2):
 30 views, their read-back, the GDS check and the manifest pass. Release 1.0 is not signed off:
 the lane partition is (SIGNOFF PASS), the top is not, with the misses listed
-above. `signoff run --release` was run on neither level: the top has open
-misses, and the lane's run with the release bars did not fit in the time of
-this release.
+above. `signoff run --release` on the lane partition, on run P15's databases,
+gives **SIGNOFF PASS** (29 checks, the record check among them). It was not
+run on the top, which has open misses and could not pass the release bars;
+its run takes about two hours, most of it DRC.
 
 ## Layout of the repository
 
