@@ -464,5 +464,63 @@ while {$top_arrival > $lane_arrival + $lane_middle + 0.05 && $trunk_added < 24} 
 puts [format "post_cts: %d partition trunk delay buffers, partition pins %.3f ns, window middle %.3f ns, top registers %.3f ns" \
     $trunk_added $lane_arrival [expr {$lane_arrival + $lane_middle}] $top_arrival]
 
+# ----------------------------------------------------------------------------
+# Top window floor
+# ----------------------------------------------------------------------------
+
+# The own clock-tree check holds the top's registers within 0.1 ns of the
+# partitions' window at either end. Run P15 met that on the estimate at the
+# late end but not at the early one: its top registers read 3.101 to 3.361
+# ns here against the partitions' 3.099 to 3.383 (pin arrival plus the
+# views' shortest and longest tree), and once routed 2.907 to 3.339 against
+# 3.077 to 3.379, since the earliest top registers came 0.2 ns earlier on
+# the routed wires while the partitions' window moved by 0.02 to 0.04 ns.
+# Every top register that arrives before the middle of the partitions'
+# window is delayed to it here, which leaves 0.07 ns for that error.
+proc vvp_balance_floor {name clock pins low high rounds} {
+    set ::vvp_delay_count 0
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    if {[llength [get_ports -quiet [get_full_name $source]]]} {
+        set root [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    } else {
+        set root [[sta::sta_to_db_pin $source] getNet]
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ::vvp_arrivals [dict create]
+        set earliest ""
+        foreach pin $pins {
+            set arrival [vvp_clock_arrival $pin]
+            dict set ::vvp_arrivals [vvp_sink_key [sta::sta_to_db_pin $pin]] $arrival
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+        }
+        if {$earliest >= $low - 0.005} {
+            break
+        }
+        set ::vvp_cones [dict create]
+        set before $::vvp_delay_count
+        vvp_balance_net $name $root $low $high
+        estimate_parasitics -placement
+        if {$::vvp_delay_count == $before} {
+            break
+        }
+    }
+    set arrivals [lsort -real [lmap pin $pins {vvp_clock_arrival $pin}]]
+    puts [format "post_cts: %s, %d pins from %.3f to %.3f ns against a floor of %.3f ns, %d delay buffers in %d rounds" \
+        $name [llength $pins] [lindex $arrivals 0] [lindex $arrivals end] $low \
+        $::vvp_delay_count [expr {min($round, $rounds)}]]
+}
+
+set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]
+set floor_high [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
+set floor_low [expr {min($lane_arrival + $lane_middle, $floor_high - 0.1)}]
+vvp_balance_floor core_clk_floor core_clk $top_pins $floor_low $floor_high 6
+set top_arrival [mean_arrival $top_pins]
+set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]
+puts [format "post_cts: top registers %.3f to %.3f ns (mean %.3f), partition window %.3f to %.3f ns" \
+    [lindex $arrivals 0] [lindex $arrivals end] $top_arrival \
+    [expr {$lane_arrival + $lane_tree_min}] [expr {$lane_arrival + $lane_tree}]]
+
 detailed_placement
 source $::env(VVP_ROOT)/flow/post_cts.tcl
