@@ -263,21 +263,21 @@ top-report: $(FLOW_STAMP)/top-place.done
 # Top ECO
 # ============================================================================
 
-# Last slew, capacitance, fanout and hold repairs on the routed top, in the
-# eco variant, finished by the flow's own report and GDS steps. It times the
-# top on the parasitics of the last sign-off run of the base variant
-# (make signoff-top), which must exist.
-TOP_ECO_SPEF_DIR = $(VVP_ROOT)/build/signoff/vvp/parasitics
+# Drive-strength ECO on the routed top (eco.tcl), in the eco variant,
+# finished by the flow's own report and GDS steps. It reads the slow-corner
+# setup report of the last sign-off run of the base variant (make
+# signoff-top), which must exist.
+TOP_ECO_SETUP_REPORT = $(VVP_ROOT)/build/signoff/vvp/timing/func/slow_1p08V_125C/setup.rpt
 TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
-               VVP_ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
+               VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT)
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
 .PHONY: top-eco
 top-eco: $(FLOW_STAMP)/top-eco.done
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(VVP_ROOT)/flow/eco.tcl
-	test -s $(TOP_ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -s $(TOP_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	test -s $(TOP_ECO_SETUP_REPORT)
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(VVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
