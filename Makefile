@@ -93,6 +93,15 @@ signoff-top:
 
 own-checks: sim checks
 
+# The top's ECO stage and its sign-off: make top-eco reads the slow setup
+# report of the base variant's sign-off run (make signoff-top), so this
+# follows make signoff. Its report goes to build/signoff/vvp.eco; make views
+# HANDOFF_TOP_VARIANT=eco gathers the hand-off views from it.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) top-eco
+	$(SIGNOFF) run signoff/vvp.toml -D variant=eco -j $(TOP_JOBS) --out build/signoff/vvp.eco $(SIGNOFF_FLAGS)
+
 # Small layout pictures of both routed levels for runs/ (committed)
 .PHONY: pictures
 pictures: lane-final top-final

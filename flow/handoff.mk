@@ -10,6 +10,13 @@ HANDOFF         = $(VVP_ROOT)/build/handoff
 HANDOFF_RUN     ?= unnamed
 HANDOFF_THREADS ?= 2
 HANDOFF_SIGNOFF = $(VVP_ROOT)/build/signoff
+# The top's views come from the flow's routed top (base) or from its ECO
+# stage (HANDOFF_TOP_VARIANT=eco, signed off by make signoff-eco into
+# build/signoff/vvp.eco)
+HANDOFF_TOP_VARIANT ?= base
+HANDOFF_TOP_RESULTS  = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/$(HANDOFF_TOP_VARIANT)
+HANDOFF_TOP_SIGNOFF  = $(HANDOFF_SIGNOFF)/vvp$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)),.$(HANDOFF_TOP_VARIANT))
+HANDOFF_TOP_DONE     = $(FLOW_STAMP)/top-$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)),$(HANDOFF_TOP_VARIANT),final).done
 HANDOFF_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CHECK    = CHECK_THREADS=$(HANDOFF_THREADS) $(VVP_ROOT)/scripts/run_check.sh
@@ -32,7 +39,7 @@ TOP_SLOW_LIBS  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 .PHONY: views handoff handoff-views handoff-budgets handoff-check handoff-manifest pin-table
 
-views: $(FLOW_STAMP)/lane-abstract.done $(FLOW_STAMP)/top-final.done
+views: $(FLOW_STAMP)/lane-abstract.done $(HANDOFF_TOP_DONE)
 	$(MAKE) --no-print-directory handoff
 
 # ============================================================================
@@ -48,9 +55,9 @@ handoff:
 
 handoff-views:
 	mkdir -p $(HANDOFF)/vvp $(HANDOFF)/vvp_lane $(HANDOFF)/vvp_pll
-	@for corner in $(SPEF_CORNERS); do for level in vvp vvp_lane; do \
-	    test -s $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef || \
-	        { echo "handoff: no sign-off SPEF $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef"; exit 1; }; \
+	@for corner in $(SPEF_CORNERS); do for spef in $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef \
+	        $(HANDOFF_SIGNOFF)/vvp_lane/parasitics/$$corner.spef; do \
+	    test -s $$spef || { echo "handoff: no sign-off SPEF $$spef"; exit 1; }; \
 	done; done
 
 # Partition
@@ -66,7 +73,7 @@ handoff-views:
 	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_pll.py $(VVP_ROOT)/views/pll/vvp_pll.lef $(HANDOFF)/vvp_pll
 
 # Top GDS with the partition, SRAM and PLL layouts
-	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_gds.py $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vvp/vvp.gds \
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/vvp/vvp.gds \
 	    $(HANDOFF)/vvp/empty_cells.txt '$(TOP_GDS_ALLOW_EMPTY)' \
 	    $(LANE_RESULTS)/6_final.gds $(SRAM_KIT)/gds/$(SRAM_2P).gds $(SRAM_KIT)/gds/$(SRAM_1P).gds \
 	    $(HANDOFF)/vvp_pll/vvp_pll.gds
@@ -74,11 +81,12 @@ handoff-views:
 # Netlists and parasitics
 	HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp_lane \
 	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp_lane/netlist.log
-	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp \
+	HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp \
 	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp/netlist.log
-	for level in vvp vvp_lane; do for corner in $(SPEF_CORNERS); do \
-	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-	done; done
+	for corner in $(SPEF_CORNERS); do \
+	    cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/vvp/vvp_$$corner.spef || exit 1; \
+	    cp $(HANDOFF_SIGNOFF)/vvp_lane/parasitics/$$corner.spef $(HANDOFF)/vvp_lane/vvp_lane_$$corner.spef || exit 1; \
+	done
 
 # Constraints of each mode
 	for mode in func shift; do \
@@ -86,7 +94,7 @@ handoff-views:
 	    HANDOFF_SPEF=$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp_lane.sdc \
 	    HANDOFF_DIR=$(HANDOFF)/vvp_lane $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
 	        > $(HANDOFF)/vvp_lane/sdc_$$mode.log || exit 1; \
-	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(TOP_SLOW_LIBS)" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(TOP_SLOW_LIBS)" HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
 	    HANDOFF_SPEF=$(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp.sdc \
 	    HANDOFF_DIR=$(HANDOFF)/vvp $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
 	        > $(HANDOFF)/vvp/sdc_$$mode.log || exit 1; \
@@ -122,14 +130,14 @@ handoff-check:
 # ============================================================================
 
 handoff-manifest:
-	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) '$(HANDOFF_RUN)'
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) '$(HANDOFF_RUN)$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)), (top $(HANDOFF_TOP_VARIANT)))'
 
 # ============================================================================
 # Pin table of the integration notes (committed)
 # ============================================================================
 
 pin-table:
-	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_RUN='$(HANDOFF_RUN)' \
+	HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_RUN='$(HANDOFF_RUN)' \
 	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_pins.tcl > $(VVP_ROOT)/build/pins.log
 	sed -n '/^\.\. =====/,$$p' $(VVP_ROOT)/build/pins.log > $(VVP_ROOT)/doc/integration_pins.rst
 	grep -q '^====' $(VVP_ROOT)/doc/integration_pins.rst
