@@ -105,7 +105,7 @@ signoff-eco:
 # Small layout pictures of both routed levels for runs/ (committed)
 .PHONY: pictures
 pictures: lane-final top-final
-	bash scripts/layout_pictures.sh
+	bash scripts/layout_pictures.sh $(VVP_ROOT)/build/flow $(HANDOFF_TOP_VARIANT)
 
 # ============================================================================
 # Continuous integration
