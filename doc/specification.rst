@@ -453,11 +453,10 @@ antenna diodes                         144           545          1,121
 total                                  12,942        35,029       86,797
 =====================================  ============  ===========  ============
 
-In run P15 the routed lane holds 14,064 placed cells (sign-off's
-``placement`` figure), 292 more than in run P13, mostly hold buffers of the
-raised hold margin, and the routed top holds 35,002 instances other than
-fill cells (the partitions, SRAM and PLL among them), read from its final
-database. The placed total is then about 91,250 cells.
+In run P16 the routed lane holds 14,064 placed cells (sign-off's
+``placement`` figure), as in run P15, and the routed top after its ECO
+stage 35,310 (sign-off's figure for the top's own cells, the two ECO
+buffers among them). The placed total is then about 91,570 cells.
 
 The plan did not count three kinds of cell. Every flip-flop of the kit has
 a reset pin, so each storage flip-flop without a reset (FIFO entries, view

@@ -232,6 +232,39 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 8,328,096 um2
      - 34,996
+   * - P16
+     - ``vvp_lane``
+     - clean run after the P15 fixes (partition inputs unchanged, databases
+       identical to P15's), full sign-off: PASS
+     - +0.605 (sign-off, slow)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.96%
+     - 14,064
+   * - P16
+     - ``vvp``
+     - clean run after the P15 fixes, full sign-off: FAIL on slack (ten
+       endpoints) and on a stale pending row of electrical
+     - -0.099 (sign-off, slow, 10 endpoints)
+     - -0.519
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 35,308
+   * - P16
+     - ``vvp`` (eco)
+     - scripted ECO on the routed top (two drive buffers), full sign-off:
+       PASS
+     - +0.042 (sign-off, slow)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 35,310
 
 2. Records
 ==========
@@ -245,4 +278,5 @@ figures of the routed lane are sign-off's, at every corner.
 * P10 and P11: clean sign-off of both levels, the partition again
 * P12: lane outline, top regions and clock balancing
 * P13 and P14: clean sign-off on the new outline
-* P15: clean sign-off after the P13 fixes, the release run
+* P15: clean sign-off after the P13 fixes, release 1.0
+* P16: clean sign-off after the P15 fixes and the top's ECO, the release run

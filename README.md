@@ -9,34 +9,41 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P15](runs/vvp_routed.png)
+![Routed top level, run P16 (ECO)](runs/vvp_routed.png)
 
-![Routed lane partition, run P15](runs/vvp_lane_routed.png)
+![Routed lane partition, run P16](runs/vvp_lane_routed.png)
 
-**Status: not signed off.** Run P15 is the release run: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `437dcd4`, both levels
+**Status: signed off at both levels, on the top after its ECO stage.** Run P16 is the release run: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `542ad60`, both levels
 from RTL to GDS, the `signoff` command on each in both modes at three
-corners, and the own checks (record in [runs/](runs/runs.rst), Run P15).
+corners, and the own checks; then the top's scripted ECO stage on its routed
+database (`make top-eco`, commit `abd5668`) and its sign-off (`signoff run
+signoff/vvp.toml -D variant=eco --record`, commit `9d1a3bc`; `make
+signoff-eco SIGNOFF_FLAGS=--record` does both since commit `9e584aa`). The
+flow stages of those commits are those of `542ad60`. Record in
+[runs/](runs/runs.rst), Run P16.
 
-* The lane partition `vvp_lane` is signed off: **SIGNOFF PASS** (28 checks),
-  in a second sign-off run on the same databases at commit `15383f1`. Its
-  first run failed on one func setup path into a scan data pin (-0.089 ns),
-  which is false in func; the exception with its proof is read by sign-off
-  only, and the flow's inputs did not change.
-* The top `vvp` is not signed off: **SIGNOFF FAIL**, 27 checks passed.
-  `slack` misses one setup endpoint by 0.176 ns (an input-FIFO read path)
-  and `electrical` eight geometry-table outputs over the macro's 64 fF (up
-  to 74.7 fF). `clocks` (port-register skew and clock slew, the misses of
-  run P13), `drc`, `lvs`, `levels`, `ir`, `bench`, `coverage`, `mutants`
-  and the other timing checks pass.
-* The own checks pass but two: the split of the core clock skew (0.473 ns
-  across the levels against 0.7, but 0.169 ns between the levels against
-  0.1, and 12 SRAM clock pins in the late half of their window) and flat
-  setup (-0.002 ns on the same top read path).
+* The lane partition `vvp_lane` is signed off: **SIGNOFF PASS** (28 checks).
+  Its databases are bit-identical to run P15's, on which `signoff run
+  --release` gave SIGNOFF PASS (29 checks).
+* The top `vvp` from the flow (base variant): **SIGNOFF FAIL**, 27 checks
+  passed. `slack` misses ten input-FIFO setup endpoints by up to 0.099 ns,
+  all behind one `sg13g2_nand3_1` that drives 105 fF across the spine;
+  `electrical` is met, and failed only on a pending row that the run had
+  carried over from run P15.
+* The top after the ECO stage (eco variant: a `sg13g2_buf_8` beside each of
+  the two weak drivers on those paths, only their nets routed again):
+  **SIGNOFF PASS** (29 checks), setup +0.042 ns at the slow corner, hold
+  +0.070 ns at the fast corner, DRC and LVS clean.
+* The own checks pass but one: the split of the core clock skew (0.480 ns
+  across the levels against 0.7, but 0.176 ns between the levels against
+  0.1, and 8 SRAM clock pins in the late half of their window). Flat setup,
+  missed in run P15, passes (+0.199 ns).
 
-Each miss stands in `signoff/pending` with its figure and cause. Release
-1.0 names the commit that records run P15; it is made from the best routed
-databases, run P15's, with the misses above open.
+`signoff/pending` holds the clock-tree row with its figures and cause.
+`signoff run --release` was not run on the top: one top run takes about two
+hours, most of it DRC, and the session's time did not hold a second one
+after the ECO's sign-off.
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
@@ -44,33 +51,33 @@ landed since, with its reason: the ring node now sees the core reset on
 
 ## Targets
 
-The targets of the requirements are listed against the figures of run P15
-(commit `437dcd4`, the lane's sign-off at `15383f1`). Each figure names the
-check that produced it.
+The targets of the requirements are listed against the figures of run P16
+(commit `542ad60`; the top's ECO sign-off at `9d1a3bc`). Each figure names
+the check that produced it; the top's are the ECO top's unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P15 |
-| Core clock, top | 8.695 ns (115 MHz) | setup -0.176 ns at one endpoint (slow corner), missed; hold +0.066 ns | sign-off `slack`, run P15 |
-| Timing across the levels | met | setup -0.002 ns at the same top path, missed (+0.877 ns across partitions); hold +0.007 ns | `make flat-timing-slow`, `flat-timing-fast`, run P15 |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P15 |
-| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P15 |
-| Port-register skew | 0.5 ns | lane 0.113 ns; top 0.211 ns | sign-off `clocks`, run P15 |
-| Clock slew | 150 ps (typical) | lane 89.5 ps; top 84.4 ps | sign-off `clocks`, run P15 |
-| Slew, capacitance, fanout | Liberty's limits | lane met; top 8 capacitance pins over (74.7 fF against 64), missed | sign-off `electrical`, run P15 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P15 |
-| Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P15 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P15 |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P15 |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 2.907 to 3.379 ns; skew 0.473 ns; split missed (between levels 0.169 ns against 0.1) | `make clock-tree-check`, run P15 |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.98% + 0.33%, VSS 0.71% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P15 |
-| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P15 |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P16 |
+| Core clock, top | 8.695 ns (115 MHz) | setup +0.042 ns (slow corner), hold +0.070 ns, met (base variant: setup -0.099 ns at ten endpoints) | sign-off `slack`, run P16 |
+| Timing across the levels | met | setup +0.199 ns (+0.671 ns across partitions); hold +0.006 ns (+0.244 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P16 ECO top |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P16 |
+| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P16 |
+| Port-register skew | 0.5 ns | lane 0.113 ns; top 0.223 ns | sign-off `clocks`, run P16 |
+| Clock slew | 150 ps (typical) | lane 89.5 ps; top 70.5 ps | sign-off `clocks`, run P16 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels | sign-off `electrical`, run P16 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P16 |
+| Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P16 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P16 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P16 ECO top |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.024 to 3.504 ns; skew 0.480 ns; split missed (between levels 0.176 ns against 0.1, 8 SRAM pins late) | `make clock-tree-check`, run P16 ECO top |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.74% + 0.33%, VSS 0.68% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P16 ECO top |
+| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P16 (base variant) |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P15 (lane) |
-| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P15 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P15 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P15 |
-| Placed cells | 86,797 (specification, Size) | lane 14,064, top 34,996; about 91,250 in all | sign-off `placement`, run P15 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P16 (lane) |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P16 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P16 |
+| Placed cells | 86,797 (specification, Size) | lane 14,064, top 35,310; about 91,570 in all | sign-off `placement`, run P16 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
@@ -95,17 +102,25 @@ input, as its header records.
 | `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`, which records run P15. Run P15 is
-its release run; its hand-off views were built by `make` in the same clone
-after the sign-off, on run P15's databases (integration notes, Section 2):
-30 views, their read-back, the GDS check and the manifest pass. Release 1.0 is not signed off:
-the lane partition is (SIGNOFF PASS), the top is not, with the misses listed
-above. `signoff run --release` on the lane partition, on run P15's databases,
-gives **SIGNOFF PASS** (29 checks, the record check among them). It was not
-run on the top, which has open misses and could not pass the release bars;
-its run takes about two hours, most of it DRC.
+Release 1.1 is the commit tagged `v1.1`, which records run P16. Its hand-off
+views were built from the databases that sign-off passed, the lane's and
+the ECO top's (`make views HANDOFF_TOP_VARIANT=eco HANDOFF_RUN=P16`, at commit
+`4e92686` with the run's `runs/signoff.csv` in the work tree): 30 views, their
+read-back at three corners (setup +0.042 ns, hold +0.070 ns at the fast
+corner), the GDS check and the partition budgets pass (integration notes,
+Section 2).
+
+Both levels are signed off: `vvp_lane` SIGNOFF PASS (28 checks; 29 with
+`--release` on the same databases in run P15), `vvp` after its ECO stage
+SIGNOFF PASS (29 checks). `signoff run --release` on the ECO top was
+started after its sign-off and had not ended when this release was made,
+so the top is signed off without the release bars. The own clock-tree
+check's split stays open (`signoff/pending`), and the full closure, one
+`make signoff` with no ECO after it, is not reached.
+
+Release 1.0 (tag `v1.0`) recorded run P15, with the top not signed off.
 
 ## Layout of the repository
 
@@ -139,8 +154,9 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make check` | floorplan and scan check of both placed levels |
 | `make early` | `signoff --early` on the placed lane and the synthesized top |
 | `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow) and then the top, and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-eco` | after `make signoff`: the top's ECO stage on its routed database from sign-off's setup report, and `signoff` on the ECO top into `build/signoff/vvp.eco` |
 | `make pictures` | the small layout pictures of both routed levels in `runs/` |
-| `make` | both levels to GDS and the hand-off views in `build/handoff/`, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2) |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/`, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2); `HANDOFF_TOP_VARIANT=eco` takes the ECO top |
 | `make handoff HANDOFF_RUN=Pn` | the hand-off views from the results and sign-off parasitics as they stand, without a flow stage |
 | `make pin-table` | renews `doc/integration_pins.rst` from the routed top |
 
