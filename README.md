@@ -41,9 +41,9 @@ flow stages of those commits are those of `542ad60`. Record in
   missed in run P15, passes (+0.199 ns).
 
 `signoff/pending` holds the clock-tree row with its figures and cause.
-`signoff run --release` was not run on the top: one top run takes about two
-hours, most of it DRC, and the session's time did not hold a second one
-after the ECO's sign-off.
+`signoff run --release` on the ECO top was started after its sign-off and
+had not ended when release 1.1 was made (one top run takes about two hours,
+most of it DRC), so the top's release bars are not shown.
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
