@@ -501,8 +501,8 @@ Core clock skew split              0.480 ns across the levels (limit 0.7), but 0
                                    against 0.1, and 8 SRAM clock pins in the late half of their window
 =================================  ======================================================================
 
-``signoff run --release`` on the ECO top had not ended when release 1.1 was
-made.
+``signoff run --release`` passes on the ECO top of run P16 and on the
+partition (run P15's databases, identical to run P16's).
 
 The following also stand open for integration:
 

@@ -199,9 +199,14 @@ top, with the ECO top's sign-off parasitics:
 ----------------
 
 ``signoff run signoff/vvp.toml -D variant=eco --release -j 6 --out
-build/signoff/vvp.eco.release`` was started at 08:18, after the ECO top's
-sign-off, and had not ended when this record was written. The top is
-signed off without the release bars.
+build/signoff/vvp.eco.release``, from 08:18 on the same databases, with
+``runs/signoff.csv`` as the ECO top's sign-off recorded it (its DRC took
+1,333 s):
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vvp: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 5. Own Checks of the Base Variant
 =================================

@@ -41,9 +41,8 @@ flow stages of those commits are those of `542ad60`. Record in
   missed in run P15, passes (+0.199 ns).
 
 `signoff/pending` holds the clock-tree row with its figures and cause.
-`signoff run --release` on the ECO top was started after its sign-off and
-had not ended when release 1.1 was made (one top run takes about two hours,
-most of it DRC), so the top's release bars are not shown.
+`signoff run --release` on the ECO top, on the same databases after its
+sign-off, gives **SIGNOFF PASS** (30 checks, the record check among them).
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
@@ -114,10 +113,8 @@ Section 2).
 
 Both levels are signed off: `vvp_lane` SIGNOFF PASS (28 checks; 29 with
 `--release` on the same databases in run P15), `vvp` after its ECO stage
-SIGNOFF PASS (29 checks). `signoff run --release` on the ECO top was
-started after its sign-off and had not ended when this release was made,
-so the top is signed off without the release bars. The own clock-tree
-check's split stays open (`signoff/pending`), and the full closure, one
+SIGNOFF PASS (29 checks), and with `--release` on the same databases
+SIGNOFF PASS (30 checks). The own clock-tree check's split stays open (`signoff/pending`), and the full closure, one
 `make signoff` with no ECO after it, is not reached.
 
 Release 1.0 (tag `v1.0`) recorded run P15, with the top not signed off.
