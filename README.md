@@ -107,7 +107,7 @@ Release 1.1 is the commit tagged `v1.1`, which records run P16. Its hand-off
 views were built from the databases that sign-off passed, the lane's and
 the ECO top's (`make views HANDOFF_TOP_VARIANT=eco HANDOFF_RUN=P16`, at commit
 `4e92686` with the run's `runs/signoff.csv` in the work tree): 30 views, their
-read-back at three corners (setup +0.042 ns, hold +0.070 ns at the fast
+read-back at three corners (setup +0.042 ns at the slow corner, hold +0.070 ns at the fast
 corner), the GDS check and the partition budgets pass (integration notes,
 Section 2).
 
