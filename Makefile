@@ -7,10 +7,16 @@ SIGNOFF ?= signoff
 JOBS    ?= 4
 
 .PHONY: all bench bench-lane bench-top early early-lane early-top check ci \
-        signoff signoff-lane signoff-top own-checks
+        signoff signoff-lane signoff-top top-variant own-checks
 
 # The default builds both levels to GDS and gathers the hand-off views
 all: views
+
+# The top's flow variant that sign-off, the own checks and the hand-off
+# read: base, or eco where make signoff ran the ECO stage
+TOP_VARIANT_FILE = build/signoff/top_variant
+TOP_VARIANT ?= $(shell cat $(TOP_VARIANT_FILE) 2>/dev/null || echo base)
+TOP_PRECHECK = build/signoff/vvp.pre
 
 include flow/flow.mk
 include flow/sim.mk
@@ -55,9 +61,14 @@ check: lane-check top-check
 # both modes at every corner, and the project's own checks. Each run keeps
 # its report in build/signoff/LEVEL. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv. The partition's run starts once it is routed, beside the
-# top's flow; the top's run waits for the partition's report, which its
-# 'levels' check reads; the own checks run beside the top's. A failed check
-# does not stop the others, and the target fails at the end if any did.
+# top's flow. The routed top is first timed alone by sign-off (build/signoff/
+# vvp.pre); where its slow-corner setup report shows a violated path, the
+# ECO stage (flow/eco.tcl) mends it on the routed database, and the ECO top
+# (flow variant eco) is the one that sign-off, the own checks and the
+# hand-off read. build/signoff/top_variant names it. The top's full run
+# waits for the partition's report, which its 'levels' check reads; the own
+# checks run beside it. A failed check does not stop the others, and the
+# target fails at the end if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = build/signoff/status
 
@@ -67,16 +78,19 @@ signoff:
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	    echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls)"; exit 1; fi
 
-.PHONY: signoff-steps signoff-lane-step signoff-top-step own-checks-step analog-supply-step
-signoff-steps: signoff-lane-step signoff-top-step own-checks-step analog-supply-step
+.PHONY: signoff-steps signoff-lane-step top-variant-step signoff-top-step own-checks-step analog-supply-step
+signoff-steps: signoff-lane-step top-variant-step signoff-top-step own-checks-step analog-supply-step
 
 signoff-lane-step: lane-final lane-abstract
 	$(MAKE) signoff-lane || touch $(SIGNOFF_STATUS)/signoff-lane.failed
 
-signoff-top-step: top-final signoff-lane-step
+top-variant-step: top-final
+	$(MAKE) top-variant
+
+signoff-top-step: top-variant-step signoff-lane-step
 	$(MAKE) signoff-top || touch $(SIGNOFF_STATUS)/signoff-top.failed
 
-own-checks-step: top-final lane-final
+own-checks-step: top-variant-step lane-final
 	$(MAKE) -k own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
 
 # Reads the top's LVS extraction, so it follows the top's run
@@ -89,18 +103,26 @@ signoff-lane:
 # The top's run has the machine to itself but for the own checks
 TOP_JOBS ?= 10
 signoff-top:
-	$(SIGNOFF) run signoff/vvp.toml -j $(TOP_JOBS) --out build/signoff/vvp $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vvp.toml -D variant=$(TOP_VARIANT) -j $(TOP_JOBS) --out build/signoff/vvp $(SIGNOFF_FLAGS)
+
+# The routed top's timing alone (sign-off's timing group, on the base
+# variant), then the ECO stage where the slow-corner setup report shows a
+# violated path. A missing report fails the step. Where the ECO stage
+# fails, the top stays at base, whose sign-off then fails on that path.
+top-variant:
+	@mkdir -p $(dir $(TOP_VARIANT_FILE)) $(SIGNOFF_STATUS)
+	@rm -f $(TOP_VARIANT_FILE)
+	-$(SIGNOFF) run signoff/vvp.toml --only timing -D variant=base -j $(TOP_JOBS) --out $(TOP_PRECHECK)
+	@test -s $(TOP_ECO_SETUP_REPORT) || { echo "top-variant: no slow-corner setup report in $(TOP_PRECHECK)"; exit 1; }
+	@if grep -q 'slack (VIOLATED)' $(TOP_ECO_SETUP_REPORT); then \
+	    echo "top-variant: setup violated at the slow corner, ECO stage"; \
+	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
+	    else echo "top-variant: ECO stage failed, the top stays at base"; \
+	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \
+	else echo base > $(TOP_VARIANT_FILE); fi
+	@echo "top-variant: $$(cat $(TOP_VARIANT_FILE))"
 
 own-checks: sim checks
-
-# The top's ECO stage and its sign-off: make top-eco reads the slow setup
-# report of the base variant's sign-off run (make signoff-top), so this
-# follows make signoff. Its report goes to build/signoff/vvp.eco; make views
-# HANDOFF_TOP_VARIANT=eco gathers the hand-off views from it.
-.PHONY: signoff-eco
-signoff-eco:
-	$(MAKE) top-eco
-	$(SIGNOFF) run signoff/vvp.toml -D variant=eco -j $(TOP_JOBS) --out build/signoff/vvp.eco $(SIGNOFF_FLAGS)
 
 # Small layout pictures of both routed levels for runs/ (committed)
 .PHONY: pictures

@@ -331,7 +331,11 @@ average latency, so both levels balance their leaves after it:
   mean arrival at all of a clock's registers, so the port registers must
   arrive with the storage, not ahead of it. The stage of a delay chain next
   to the registers is a strong buffer, to keep the clock slew within 150 ps
-  at the typical corner.
+  at the typical corner. Once the partition trunk is delayed, every top
+  register of ``core_clk`` that arrives before the middle of the
+  partitions' window plus 0.08 ns is delayed to it, since the routed top
+  registers arrive up to 0.23 ns earlier than this estimate. Each round of
+  delay cells is legalised before the arrivals are measured again.
 - Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
   that matched the routed clock arrivals, in place of the platform's.
 

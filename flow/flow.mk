@@ -265,9 +265,10 @@ top-report: $(FLOW_STAMP)/top-place.done
 
 # Drive-strength ECO on the routed top (eco.tcl), in the eco variant,
 # finished by the flow's own report and GDS steps. It reads the slow-corner
-# setup report of the last sign-off run of the base variant (make
-# signoff-top), which must exist.
-TOP_ECO_SETUP_REPORT = $(VVP_ROOT)/build/signoff/vvp/timing/func/slow_1p08V_125C/setup.rpt
+# setup report of sign-off's timing run on the base variant (make
+# top-variant), which must exist, and reruns when that report's content or
+# eco.tcl changes.
+TOP_ECO_SETUP_REPORT = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/setup.rpt
 TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
                VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT)
@@ -276,7 +277,11 @@ TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 .PHONY: top-eco
 top-eco: $(FLOW_STAMP)/top-eco.done
 
-$(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(VVP_ROOT)/flow/eco.tcl
+$(FLOW_STAMP)/top-eco.inputs: FORCE
+	test -s $(TOP_ECO_SETUP_REPORT)
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_SETUP_REPORT))
+
+$(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(FLOW_STAMP)/top-eco.inputs
 	test -s $(TOP_ECO_SETUP_REPORT)
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)

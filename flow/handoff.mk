@@ -10,12 +10,12 @@ HANDOFF         = $(VVP_ROOT)/build/handoff
 HANDOFF_RUN     ?= unnamed
 HANDOFF_THREADS ?= 2
 HANDOFF_SIGNOFF = $(VVP_ROOT)/build/signoff
-# The top's views come from the flow's routed top (base) or from its ECO
-# stage (HANDOFF_TOP_VARIANT=eco, signed off by make signoff-eco into
-# build/signoff/vvp.eco)
-HANDOFF_TOP_VARIANT ?= base
+# The top's views come from the variant that make signoff chose and signed
+# off into build/signoff/vvp: the flow's routed top (base) or its ECO stage
+# (eco)
+HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 HANDOFF_TOP_RESULTS  = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/$(HANDOFF_TOP_VARIANT)
-HANDOFF_TOP_SIGNOFF  = $(HANDOFF_SIGNOFF)/vvp$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)),.$(HANDOFF_TOP_VARIANT))
+HANDOFF_TOP_SIGNOFF  = $(HANDOFF_SIGNOFF)/vvp
 HANDOFF_TOP_DONE     = $(FLOW_STAMP)/top-$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)),$(HANDOFF_TOP_VARIANT),final).done
 HANDOFF_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit

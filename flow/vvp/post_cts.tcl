@@ -334,6 +334,10 @@ proc vvp_balance_clock_pins {name clock pins window percentile rounds} {
         set ::vvp_cones [dict create]
         set before $::vvp_delay_count
         vvp_balance_net $name $root [expr {$reference - $window}] $reference
+        # Legalise before measuring: detailed placement moves the new delay
+        # cells at the crowded pin corners, which alone added up to 0.18 ns
+        # at the late end of the placed tree (run P16)
+        detailed_placement
         estimate_parasitics -placement
         if {$::vvp_delay_count == $before} {
             break
@@ -476,7 +480,12 @@ puts [format "post_cts: %d partition trunk delay buffers, partition pins %.3f ns
 # 3.077 to 3.379, since the earliest top registers came 0.2 ns earlier on
 # the routed wires while the partitions' window moved by 0.02 to 0.04 ns.
 # Every top register that arrives before the middle of the partitions'
-# window is delayed to it here, which leaves 0.07 ns for that error.
+# window, plus 0.08 ns, is delayed to it here. With the middle alone, a
+# trial of run P16's top with legalisation inside each round read its top
+# registers at 3.243 to 3.474 ns here (floor 3.241 ns) and 3.013 to 3.361 ns
+# routed, against the partitions' 3.110 to 3.405 ns: 0.097 ns early at the
+# early end, against the 0.1 ns allowed, and none late at the late end.
+set vvp_floor_lift 0.08
 proc vvp_balance_floor {name clock pins low high rounds} {
     set ::vvp_delay_count 0
     set source [lindex [get_property [get_clocks $clock] sources] 0]
@@ -501,6 +510,7 @@ proc vvp_balance_floor {name clock pins low high rounds} {
         set ::vvp_cones [dict create]
         set before $::vvp_delay_count
         vvp_balance_net $name $root $low $high
+        detailed_placement
         estimate_parasitics -placement
         if {$::vvp_delay_count == $before} {
             break
@@ -514,7 +524,7 @@ proc vvp_balance_floor {name clock pins low high rounds} {
 
 set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]
 set floor_high [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
-set floor_low [expr {min($lane_arrival + $lane_middle, $floor_high - 0.1)}]
+set floor_low [expr {min($lane_arrival + $lane_middle + $vvp_floor_lift, $floor_high - 0.1)}]
 vvp_balance_floor core_clk_floor core_clk $top_pins $floor_low $floor_high 6
 set top_arrival [mean_arrival $top_pins]
 set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]

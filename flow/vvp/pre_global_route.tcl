@@ -82,4 +82,40 @@ puts "pre_global_route: $sram_buffers SRAM outputs buffered beside the macro"
 # routed top 0.4 ns worse than sign-off did.
 set ::env(SETUP_SLACK_MARGIN) 0.3
 
+# ----------------------------------------------------------------------------
+# Slow-corner wires as sign-off extracts them
+# ----------------------------------------------------------------------------
+
+# Sign-off's slow corner takes the extraction's capacitance times 1.12 (its
+# timing report says so), and every corner the kit's via resistances (20 ohm
+# a cut on Via1 to Via4, against the platform estimate's 2 ohm). On run P16's
+# globally routed top the estimate gave the input-FIFO head path (its one
+# setup miss at sign-off, -0.099 ns) +1.064 ns with the platform's values,
+# +0.605 ns with layers at 1.12 times their resistance and capacitance, and
+# +0.489 ns with the vias too; the rest of the gap was its capture clock,
+# 0.45 ns earlier on the routed tree than on this estimate. The repair after
+# global routing therefore sees the slow corner's wire capacitance at 1.12
+# times the platform's estimate and the kit's vias. The fast corner keeps the
+# platform's values.
+# The layer values below are the platform's wire estimate (its setRC.tcl).
+set vvp_slow_cap_scale 1.12
+foreach {layer resistance capacitance} {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+} {
+    set_layer_rc -corner slow -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $vvp_slow_cap_scale}]
+}
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    set ohms [[[ord::get_db_tech] findLayer $via] getResistance]
+    if {$ohms <= 0} {
+        error "pre_global_route: the technology gives $via no resistance"
+    }
+    set_layer_rc -corner slow -via $via -resistance [expr {$ohms / 1000.0}]
+}
+puts "pre_global_route: slow-corner wire capacitance at $vvp_slow_cap_scale times the estimate, vias at the kit's resistance"
+
 source $::env(VVP_ROOT)/flow/block_antennas.tcl
