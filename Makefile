@@ -109,6 +109,10 @@ signoff-top:
 # variant), then the ECO stage where the slow-corner setup report shows a
 # violated path. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
+# Seen to fail once on a bad input: with SIGNOFF=false no report was
+# written, and the step stopped with its message and named no variant.
+# On run P16's routed top it read the ten setup misses, ran the ECO stage
+# and named eco.
 top-variant:
 	@mkdir -p $(dir $(TOP_VARIANT_FILE)) $(SIGNOFF_STATUS)
 	@rm -f $(TOP_VARIANT_FILE)

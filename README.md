@@ -150,10 +150,10 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make lane-place`, `make top-place` | flow through placement, rerun when input contents change |
 | `make check` | floorplan and scan check of both placed levels |
 | `make early` | `signoff --early` on the placed lane and the synthesized top |
-| `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow) and then the top, and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make signoff-eco` | after `make signoff`: the top's ECO stage on its routed database from sign-off's setup report, and `signoff` on the ECO top into `build/signoff/vvp.eco` |
+| `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow); on the top, sign-off's timing group first (`build/signoff/vvp.pre`) and, where its slow-corner setup report shows a violated path, the scripted ECO stage on the routed database; then `signoff` on the chosen top (named in `build/signoff/top_variant`) and the own checks on it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make top-variant` | that first step alone, on the routed top |
 | `make pictures` | the small layout pictures of both routed levels in `runs/` |
-| `make` | both levels to GDS and the hand-off views in `build/handoff/`, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2); `HANDOFF_TOP_VARIANT=eco` takes the ECO top |
+| `make` | both levels to GDS and the hand-off views in `build/handoff/`, from the top that `make signoff` chose, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2) |
 | `make handoff HANDOFF_RUN=Pn` | the hand-off views from the results and sign-off parasitics as they stand, without a flow stage |
 | `make pin-table` | renews `doc/integration_pins.rst` from the routed top |
 
