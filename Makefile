@@ -107,7 +107,7 @@ signoff-top:
 
 # The routed top's timing alone (sign-off's timing group, on the base
 # variant), then the ECO stage where the slow-corner setup report shows a
-# violated path. A missing report fails the step. Where the ECO stage
+# violated path or the capacitance report an output over its limit. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
 # Seen to fail once on a bad input: with SIGNOFF=false no report was
 # written, and the step stopped with its message and named no variant.
@@ -118,8 +118,9 @@ top-variant:
 	@rm -f $(TOP_VARIANT_FILE)
 	-$(SIGNOFF) run signoff/vvp.toml --only timing -D variant=base -j $(TOP_JOBS) --out $(TOP_PRECHECK)
 	@test -s $(TOP_ECO_SETUP_REPORT) || { echo "top-variant: no slow-corner setup report in $(TOP_PRECHECK)"; exit 1; }
-	@if grep -q 'slack (VIOLATED)' $(TOP_ECO_SETUP_REPORT); then \
-	    echo "top-variant: setup violated at the slow corner, ECO stage"; \
+	@test -s $(TOP_ECO_CAP_REPORT) || { echo "top-variant: no slow-corner capacitance report in $(TOP_PRECHECK)"; exit 1; }
+	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT); then \
+	    echo "top-variant: setup or capacitance violated at the slow corner, ECO stage"; \
 	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
 	    else echo "top-variant: ECO stage failed, the top stays at base"; \
 	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \

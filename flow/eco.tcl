@@ -6,13 +6,16 @@
 # eco variant, from which the flow's final report and GDS steps finish it.
 #
 # Sign-off's slow-corner setup report (VVP_ECO_SETUP_REPORT) names the
-# missing paths. On each, every cell of the smallest drive (a master that
+# missing paths, and its slow-corner capacitance report (VVP_ECO_CAP_REPORT)
+# the outputs over their limit. On each, every cell of the smallest drive (a master that
 # ends in _1) whose output net carries more than 40 fF gets a sg13g2_buf_8
 # beside it, which takes every load of that net. Run P16's top missed setup
 # by 0.099 ns at ten input-FIFO endpoints, all behind one sg13g2_nand3_1
 # driving 105 fF of wire across the spine (1.19 ns, 1.42 ns of slew), a
 # load that the flow's repair on nominal parasitics had left to it; the kit
-# has no stronger nand3.
+# has no stronger nand3. Every output over its capacitance limit gets the
+# same buffer, whatever its drive: run P17's top left one input buffer
+# (sg13g2_buf_1) driving 310 fF against its 300 fF.
 #
 # The edit needs no timing in this session: the buffers are made in the
 # database (the resizer's insert_buffer stopped in an ECO session with a
@@ -80,9 +83,6 @@ proc eco_weak_drivers {report_file load_limit} {
             lappend current [list $inst $pin $master $cap]
         }
     }
-    if {$violated == 0} {
-        error "eco: no violated path in $report_file"
-    }
     set weak [dict create]
     foreach path $paths {
         foreach stage $path {
@@ -93,11 +93,52 @@ proc eco_weak_drivers {report_file load_limit} {
         }
     }
     puts "eco: $violated violated paths read, [dict size $weak] weak drivers over $load_limit fF"
-    return $weak
+    return [list $violated $weak]
 }
-set weak [eco_weak_drivers $report_file $load_limit]
-if {[dict size $weak] == 0} {
+lassign [eco_weak_drivers $report_file $load_limit] violated weak
+if {$violated > 0 && [dict size $weak] == 0} {
     error "eco: no weak driver over $load_limit fF on the violated paths"
+}
+
+# Outputs over their capacitance limit: lines of the form
+# 'INSTANCE/PIN  LIMIT  CAP  SLACK (VIOLATED)'
+proc eco_capacitance_drivers {report_file} {
+    set handle [open $report_file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set block [ord::get_db_block]
+    set over [dict create]
+    set read 0
+    foreach line $lines {
+        if {![regexp {\((VIOLATED|MET)\)\s*$} $line -> verdict]} {
+            continue
+        }
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} \
+                $line -> inst pin limit cap slack verdict]} {
+            error "eco: line of $report_file not understood: $line"
+        }
+        incr read
+        if {$verdict ne "VIOLATED"} {
+            continue
+        }
+        set db_inst [$block findInst $inst]
+        if {$db_inst eq "NULL"} {
+            error "eco: instance $inst of $report_file not found"
+        }
+        dict set over $inst [list $pin [[$db_inst getMaster] getName] $cap]
+    }
+    if {$read == 0} {
+        error "eco: no pin read in $report_file"
+    }
+    puts "eco: $read pins read in the capacitance report, [dict size $over] over their limit"
+    return $over
+}
+set over [eco_capacitance_drivers $::env(VVP_ECO_CAP_REPORT)]
+dict for {name entry} $over {
+    dict set weak $name $entry
+}
+if {[dict size $weak] == 0} {
+    error "eco: no violated path and no output over its capacitance limit"
 }
 
 # ----------------------------------------------------------------------------

@@ -265,13 +265,14 @@ top-report: $(FLOW_STAMP)/top-place.done
 
 # Drive-strength ECO on the routed top (eco.tcl), in the eco variant,
 # finished by the flow's own report and GDS steps. It reads the slow-corner
-# setup report of sign-off's timing run on the base variant (make
-# top-variant), which must exist, and reruns when that report's content or
+# setup and capacitance reports of sign-off's timing run on the base variant
+# (make top-variant), which must exist, and reruns when their content or
 # eco.tcl changes.
 TOP_ECO_SETUP_REPORT = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/setup.rpt
+TOP_ECO_CAP_REPORT   = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/max_capacitance.rpt
 TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
-               VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT)
+               VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT) VVP_ECO_CAP_REPORT=$(TOP_ECO_CAP_REPORT)
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
 .PHONY: top-eco
@@ -279,7 +280,8 @@ top-eco: $(FLOW_STAMP)/top-eco.done
 
 $(FLOW_STAMP)/top-eco.inputs: FORCE
 	test -s $(TOP_ECO_SETUP_REPORT)
-	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_SETUP_REPORT))
+	test -s $(TOP_ECO_CAP_REPORT)
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT))
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(FLOW_STAMP)/top-eco.inputs
 	test -s $(TOP_ECO_SETUP_REPORT)
