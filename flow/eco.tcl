@@ -226,6 +226,19 @@ check_placement -verbose
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter 30 -verbose 1
+
+# The router also redraws neighbouring nets: in run P17's ECO one of them,
+# untouched by the edit, ended at an antenna ratio of 209 against 200. As
+# the flow's own detailed route does, diodes are repaired on the routed
+# nets and the router runs again, up to three rounds.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -droute_end_iter 30 -verbose 1
+    incr antenna_rounds
+}
+puts "eco: $antenna_rounds antenna repair rounds after the detailed route"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
