@@ -21,7 +21,8 @@ LANE_SPEFS    ?= $(LANE_SPEF) $(LANE_SPEF) $(LANE_SPEF) $(LANE_SPEF)
 FLAT_INPUTS    = $(TOP_NETLIST) $(TOP_SPEF) $(LANE_NETLIST) $(LANE_SPEFS)
 
 UTILIZATION_ODB ?= $(CHECKS_LANE)/6_final.odb
-CHANNEL_ODB     ?= $(CHECKS_TOP)/3_place.odb
+# The placed top, which the ECO stage does not change
+CHANNEL_ODB     ?= $(CHECKS_ROOT)/build/flow/vvp/results/ihp-sg13g2/vvp/base/3_place.odb
 HALO_ODB        ?= $(CHECKS_TOP)/6_final.odb
 IR_LANE_ODB     ?= $(CHECKS_LANE)/6_final.odb
 IR_LANE_SPEF    ?= $(LANE_SPEF)
