@@ -265,6 +265,40 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 8,328,096 um2
      - 35,310
+   * - P17
+     - ``vvp_lane``
+     - clean run with the top's closure changes (partition inputs
+       unchanged, databases identical to P16's), full sign-off: PASS
+     - +0.605 (sign-off, slow)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.96%
+     - 14,064
+   * - P17
+     - ``vvp``
+     - clean run, slow wire capacitance at sign-off's values in the global
+       route's repair, legalised balancing rounds; sign-off's timing group
+       only: FAIL (six setup endpoints, one capacitance)
+     - -0.120 (sign-off, slow, 6 endpoints)
+     - -0.271
+     - +0.039 (sign-off, fast)
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P17
+     - ``vvp`` (eco)
+     - ECO stage inside make signoff (four drive buffers, one antenna
+       round), full sign-off: PASS
+     - +0.052 (sign-off, slow)
+     - 0
+     - +0.039 (sign-off, fast)
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 35,285
 
 2. Records
 ==========
@@ -280,3 +314,4 @@ figures of the routed lane are sign-off's, at every corner.
 * P13 and P14: clean sign-off on the new outline
 * P15: clean sign-off after the P13 fixes, release 1.0
 * P16: clean sign-off after the P15 fixes and the top's ECO, the release run
+* P17: sign-off with the ECO stage inside make signoff

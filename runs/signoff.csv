@@ -4,19 +4,19 @@ vvp,bench_lane_lost_cycles_per_retire,32
 vvp,bench_retire_latency_cycles,33
 vvp,bench_ring_latency_cycles,68
 vvp,bench_short_row_lost_cycles_per_retire,32
-vvp,cell_area_um2,765220
+vvp,cell_area_um2,764503
 vvp,core_area_um2,8.28944e+06
 vvp,die_area_um2,8.3281e+06
-vvp,excepted_endpoints,2256
+vvp,excepted_endpoints,2260
 vvp,exceptions,20
-vvp,hold_slack_ns,0.070295
+vvp,hold_slack_ns,0.038882
 vvp,max_delays_ns,8.695
 vvp,period_ns,10
-vvp,power_mw,84.8073
-vvp,setup_slack_ns,0.041589
+vvp,power_mw,84.8796
+vvp,setup_slack_ns,0.052241
 vvp,synth_cells,20917
-vvp,timed_endpoints,30268
-vvp,wire_length_um,2.88332e+06
+vvp,timed_endpoints,30270
+vvp,wire_length_um,2.87607e+06
 vvp_lane,bench_frame_end_cycles,1172
 vvp_lane,bench_lane_lost_cycles_per_retire,32
 vvp_lane,bench_retire_latency_cycles,32

@@ -9,40 +9,42 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P16 (ECO)](runs/vvp_routed.png)
+![Routed top level, run P17 (ECO)](runs/vvp_routed.png)
 
-![Routed lane partition, run P16](runs/vvp_lane_routed.png)
+![Routed lane partition, run P17 (identical to P16)](runs/vvp_lane_routed.png)
 
-**Status: signed off at both levels, on the top after its ECO stage.** Run P16 is the release run: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `542ad60`, both levels
-from RTL to GDS, the `signoff` command on each in both modes at three
-corners, and the own checks; then the top's scripted ECO stage on its routed
-database (`make top-eco`, commit `abd5668`) and its sign-off (`signoff run
-signoff/vvp.toml -D variant=eco --record`, commit `9d1a3bc`; `make
-signoff-eco SIGNOFF_FLAGS=--record` does both since commit `9e584aa`). The
-flow stages of those commits are those of `542ad60`. Record in
-[runs/](runs/runs.rst), Run P16.
+**Status: run P17, both levels SIGNOFF PASS, the top through the ECO stage
+inside `make signoff`; one own check open. Release 1.1 (run P16) is the
+last release.**
 
-* The lane partition `vvp_lane` is signed off: **SIGNOFF PASS** (28 checks).
-  Its databases are bit-identical to run P15's, on which `signoff run
-  --release` gave SIGNOFF PASS (29 checks).
-* The top `vvp` from the flow (base variant): **SIGNOFF FAIL**, 27 checks
-  passed. `slack` misses ten input-FIFO setup endpoints by up to 0.099 ns,
-  all behind one `sg13g2_nand3_1` that drives 105 fF across the spine;
-  `electrical` is met, and failed only on a pending row that the run had
-  carried over from run P15.
-* The top after the ECO stage (eco variant: a `sg13g2_buf_8` beside each of
-  the two weak drivers on those paths, only their nets routed again):
-  **SIGNOFF PASS** (29 checks), setup +0.042 ns at the slow corner, hold
-  +0.070 ns at the fast corner, DRC and LVS clean.
-* The own checks pass but one: the split of the core clock skew (0.480 ns
-  across the levels against 0.7, but 0.176 ns between the levels against
-  0.1, and 8 SRAM clock pins in the late half of their window). Flat setup,
-  missed in run P15, passes (+0.199 ns).
+Run P17 started as one `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `1529f4c`, in which `make signoff` itself times the routed
+top with sign-off's timing group and runs the scripted ECO stage on the
+routed database where a slow-corner path is violated. Its ECO stage met a
+capacitance miss that it did not yet handle, and was extended and run
+again in the same clone (commits `6fff586` and `65bfcf1`); the remaining
+steps of `make signoff` ran there at commit `99f6ec6`. So the closure of
+one unbroken `make signoff` from a clean clone is not shown yet. Record in
+[runs/](runs/runs.rst), Run P17. The hand-off views of run P17 were built
+and read back in that clone (`make views HANDOFF_RUN=P17`: 30 views, all
+checks pass); release 1.1 holds run P16's.
 
-`signoff/pending` holds the clock-tree row with its figures and cause.
-`signoff run --release` on the ECO top, on the same databases after its
-sign-off, gives **SIGNOFF PASS** (30 checks, the record check among them).
+* The lane partition `vvp_lane`: **SIGNOFF PASS** (28 checks), databases
+  bit-identical to runs P15 and P16 (run P15's `--release` run passed).
+* The top `vvp` from the flow (base variant), sign-off's timing group:
+  setup -0.120 ns at six input-FIFO endpoints and one input buffer at
+  310 fF against 300; the ECO stage put a `sg13g2_buf_8` beside three weak
+  drivers on those paths and beside that buffer.
+* The top after the ECO stage: **SIGNOFF PASS** (29 checks), setup
+  +0.052 ns at the slow corner, hold +0.039 ns at the fast corner, DRC and
+  LVS clean.
+* The own checks pass but one: the split of the core clock skew (0.398 ns
+  across the levels against 0.7, but 0.104 ns between the levels against
+  0.1, and 12 SRAM clock pins in the late half of their window).
+
+`signoff/pending` holds the clock-tree row with its figures, its causes
+and a partition change that passed sign-off alone and has not yet run
+under a top (branch `work-sram-clock`).
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
@@ -50,33 +52,34 @@ landed since, with its reason: the ring node now sees the core reset on
 
 ## Targets
 
-The targets of the requirements are listed against the figures of run P16
-(commit `542ad60`; the top's ECO sign-off at `9d1a3bc`). Each figure names
-the check that produced it; the top's are the ECO top's unless marked.
+The targets of the requirements are listed against the figures of run P17
+(flow of commit `1529f4c`; the top's ECO stage and sign-off at `65bfcf1`).
+Each figure names the check that produced it; the top's are the ECO top's
+unless marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P16 |
-| Core clock, top | 8.695 ns (115 MHz) | setup +0.042 ns (slow corner), hold +0.070 ns, met (base variant: setup -0.099 ns at ten endpoints) | sign-off `slack`, run P16 |
-| Timing across the levels | met | setup +0.199 ns (+0.671 ns across partitions); hold +0.006 ns (+0.244 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P16 ECO top |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P16 |
-| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P16 |
-| Port-register skew | 0.5 ns | lane 0.113 ns; top 0.223 ns | sign-off `clocks`, run P16 |
-| Clock slew | 150 ps (typical) | lane 89.5 ps; top 70.5 ps | sign-off `clocks`, run P16 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels | sign-off `electrical`, run P16 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P16 |
-| Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P16 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P16 |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P16 ECO top |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.024 to 3.504 ns; skew 0.480 ns; split missed (between levels 0.176 ns against 0.1, 8 SRAM pins late) | `make clock-tree-check`, run P16 ECO top |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.74% + 0.33%, VSS 0.68% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P16 ECO top |
-| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P16 (base variant) |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.605 ns, hold +0.035 ns, met | sign-off `slack`, run P17 |
+| Core clock, top | 8.695 ns (115 MHz) | setup +0.052 ns (slow corner), hold +0.039 ns, met (base variant: setup -0.120 ns at six endpoints) | sign-off `slack`, run P17 |
+| Timing across the levels | met | setup +0.365 ns (+0.812 ns across partitions); hold +0.002 ns (+0.246 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P17 ECO top |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P17 |
+| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P17 |
+| Port-register skew | 0.5 ns | lane 0.113 ns; top 0.215 ns | sign-off `clocks`, run P17 |
+| Clock slew | 150 ps (typical) | lane 89.5 ps; top 70.3 ps | sign-off `clocks`, run P17 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels (base top: one input buffer at 310 fF against 300, mended by the ECO stage) | sign-off `electrical`, run P17 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P17 |
+| Utilization per partition | 52% within 1 point | 52.96% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P17 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P17 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P17 ECO top |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.005 to 3.403 ns; skew 0.398 ns; split missed (between levels 0.104 ns against 0.1, 12 SRAM pins late) | `make clock-tree-check`, run P17 ECO top |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.74% + 0.33%, VSS 0.76% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P17 ECO top |
+| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P17 ECO top |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P16 (lane) |
-| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P16 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P16 |
-| Placed cells | 86,797 (specification, Size) | lane 14,064, top 35,310; about 91,570 in all | sign-off `placement`, run P16 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P17 (lane) |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P17 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P17 |
+| Placed cells | 86,797 (specification, Size) | lane 14,064, top 35,285; about 91,540 in all | sign-off `placement`, run P17 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
