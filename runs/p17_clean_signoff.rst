@@ -241,7 +241,7 @@ the four partitions).
 A trial partition, routed from run P16's placement in a separate folder,
 joins each SRAM's two clock pins on the net whose driver stands nearer and
 starts the balancing window 0.02 ns after the latest SRAM pin (commit
-``d17384d``, branch ``work-sram-clock``). Read alone at the slow corner
+``17c7453``, branch ``work-sram-clock``). Read alone at the slow corner
 with its own constraints, its routed ``core_clk`` sinks span 0.276 ns
 (run P16's partition, read the same way: 0.315 ns), and all eight SRAM
 pins lie in the early half, the latest 0.041 ns before the middle. Its
