@@ -57,8 +57,10 @@ proc balance_is_sram {pin} {
 # ----------------------------------------------------------------------------
 
 # The latest register sets the window's end. The start is raised where the
-# latest SRAM pin would otherwise sit in the late half of what remains.
-# Everything earlier is then moved up to the start.
+# latest SRAM pin would otherwise sit in the late half of what remains, and
+# to at least 0.02 ns after the latest SRAM pin, so that no SRAM pin is
+# raised past the registers. Everything earlier is then moved up to the
+# start.
 proc balance_window_bounds {sinks window} {
     set register_max 0.0
     set sram_max 0.0
@@ -72,7 +74,7 @@ proc balance_window_bounds {sinks window} {
     }
     set low [expr {$register_max - $window}]
     set sram_low [expr {min(2.0 * $sram_max - $register_max + 0.03, $sram_max - 0.02)}]
-    set low [expr {max($low, $sram_low)}]
+    set low [expr {max($low, $sram_low, $sram_max + 0.02)}]
     return [list $low [expr {$low + $window}]]
 }
 
@@ -148,6 +150,55 @@ proc balance_pick_stage {want room stages} {
     }
     return $best
 }
+
+# Both clock pins of an SRAM on one net: the tree builder clustered them
+# apart, and run P16's routed partition clocked the top SRAM's B_CLK 0.2 ns
+# after its A_CLK (30 um away), in the late half of the window, where the
+# estimate had them 0.09 ns apart. The pin that is moved joins the net whose
+# driver stands nearer to the two pins.
+proc balance_join_sram_clocks {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+        set nets [lmap pin $pins {$pin getNet}]
+        if {[lindex $nets 0] eq [lindex $nets 1]} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set box [$pin getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 4}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 4}]
+        }
+        set best ""
+        foreach net $nets pin $pins {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] dx dy
+                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $net]
+                    }
+                }
+            }
+        }
+        set keep [lindex $best 1]
+        foreach net $nets pin $pins {
+            if {$net ne $keep} {
+                $pin disconnect
+                $pin connect $keep
+                incr joined
+            }
+        }
+    }
+    puts "clock_balance: $joined SRAM clock pins joined to their macro's other clock pin"
+}
+balance_join_sram_clocks
 
 set balance_sinks [balance_sinks]
 estimate_parasitics -placement
