@@ -323,7 +323,10 @@ average latency, so both levels balance their leaves after it:
 - Partition: leaf groups that arrive before the window get a chain of delay
   cells ahead of a ``sg13g2_buf_4`` at their clock pins, until every
   ``core_clk`` sink lies in a window of 0.2 ns on the flow's estimate,
-  which leaves room for the difference to the routed partition.
+  which leaves room for the difference to the routed partition. Both clock
+  pins of an SRAM are moved onto one clock net, the one whose driver lies
+  nearer, and the window starts at least 0.02 ns after the latest SRAM
+  pin, so that the SRAMs lead their registers.
 - Top: every register of ``core_clk`` is brought within 0.25 ns below the
   98th percentile of their arrivals, and every register of ``bf_clk`` within
   0.3 ns below the median, which lies among the input-FIFO storage
@@ -333,8 +336,9 @@ average latency, so both levels balance their leaves after it:
   to the registers is a strong buffer, to keep the clock slew within 150 ps
   at the typical corner. Once the partition trunk is delayed, every top
   register of ``core_clk`` that arrives before the middle of the
-  partitions' window plus 0.08 ns is delayed to it, since the routed top
-  registers arrive up to 0.23 ns earlier than this estimate. Each round of
+  partitions' window plus 0.1 ns is delayed to it, since the routed top
+  registers arrive up to 0.24 ns earlier than this estimate (run P17); the
+  delay search may place them up to 0.1 ns above that floor. Each round of
   delay cells is legalised before the arrivals are measured again.
 - Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
   that matched the routed clock arrivals, in place of the platform's.

@@ -485,7 +485,15 @@ puts [format "post_cts: %d partition trunk delay buffers, partition pins %.3f ns
 # registers at 3.243 to 3.474 ns here (floor 3.241 ns) and 3.013 to 3.361 ns
 # routed, against the partitions' 3.110 to 3.405 ns: 0.097 ns early at the
 # early end, against the 0.1 ns allowed, and none late at the late end.
-set vvp_floor_lift 0.08
+# Run P17 lifted the floor by 0.08 ns but also held it 0.1 ns below the
+# 98th percentile of the top's arrivals, which kept it at 3.248 ns instead
+# of 3.321 ns; its routed top registers then read 3.005 to 3.367 ns against
+# the partitions' 3.109 to 3.403 ns, 0.104 ns early. The floor is now the
+# middle plus 0.1 ns, and the ceiling of the delay search is raised instead,
+# to 0.1 ns above the floor where the 98th percentile lies below that: the
+# partitions' window (about 0.28 ns wide) then still ends 0.1 ns or less
+# before the ceiling.
+set vvp_floor_lift 0.1
 proc vvp_balance_floor {name clock pins low high rounds} {
     set ::vvp_delay_count 0
     set source [lindex [get_property [get_clocks $clock] sources] 0]
@@ -524,7 +532,8 @@ proc vvp_balance_floor {name clock pins low high rounds} {
 
 set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]
 set floor_high [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
-set floor_low [expr {min($lane_arrival + $lane_middle + $vvp_floor_lift, $floor_high - 0.1)}]
+set floor_low [expr {$lane_arrival + $lane_middle + $vvp_floor_lift}]
+set floor_high [expr {max($floor_high, $floor_low + 0.1)}]
 vvp_balance_floor core_clk_floor core_clk $top_pins $floor_low $floor_high 6
 set top_arrival [mean_arrival $top_pins]
 set arrivals [lsort -real [lmap pin $top_pins {vvp_clock_arrival $pin}]]
