@@ -107,7 +107,10 @@ signoff-top:
 
 # The routed top's timing alone (sign-off's timing group, on the base
 # variant), then the ECO stage where the slow-corner setup report shows a
-# violated path or the capacitance report an output over its limit. A missing report fails the step. Where the ECO stage
+# violated path, the capacitance or slew report a pin over its limit, or
+# a fast-corner hold report an endpoint under the ECO stage's hold margin.
+# The ECO stage also moves late top registers back into the partitions'
+# window, but only when one of those starts it. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
 # Seen to fail once on a bad input: with SIGNOFF=false no report was
 # written, and the step stopped with its message and named no variant.
@@ -119,8 +122,11 @@ top-variant:
 	-$(SIGNOFF) run signoff/vvp.toml --only timing -D variant=base -j $(TOP_JOBS) --out $(TOP_PRECHECK)
 	@test -s $(TOP_ECO_SETUP_REPORT) || { echo "top-variant: no slow-corner setup report in $(TOP_PRECHECK)"; exit 1; }
 	@test -s $(TOP_ECO_CAP_REPORT) || { echo "top-variant: no slow-corner capacitance report in $(TOP_PRECHECK)"; exit 1; }
-	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT); then \
-	    echo "top-variant: setup or capacitance violated at the slow corner, ECO stage"; \
+	@test -s $(TOP_ECO_SLEW_REPORT) || { echo "top-variant: no slow-corner slew report in $(TOP_PRECHECK)"; exit 1; }
+	@for report in $(TOP_ECO_HOLD_REPORTS); do test -s $$report || { echo "top-variant: no fast-corner hold report $$report"; exit 1; }; done
+	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) || \
+	    awk '/slack \((MET|VIOLATED)\)/ && $$1 < $(TOP_ECO_HOLD_MARGIN) {found = 1} END {exit !found}' $(TOP_ECO_HOLD_REPORTS); then \
+	    echo "top-variant: setup, capacitance or slew violated at the slow corner, or hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner: ECO stage"; \
 	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
 	    else echo "top-variant: ECO stage failed, the top stays at base"; \
 	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \

@@ -340,6 +340,13 @@ average latency, so both levels balance their leaves after it:
   registers arrive up to 0.24 ns earlier than this estimate (run P17); the
   delay search may place them up to 0.1 ns above that floor. Each round of
   delay cells is legalised before the arrivals are measured again.
+- Routed top: where the ECO stage runs, top registers that arrive more
+  than the partitions' window width plus 0.07 ns after the top's earliest
+  register lose stages of their floor delay chains, on the routed
+  parasitics, where the setup of the paths into them keeps 0.05 ns beyond
+  the removed delay; endpoints of the paths that they launch whose hold
+  would keep less than 0.03 ns get a delay cell (run P18: five stages, 96
+  registers' chain with ten delay cells).
 - Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
   that matched the routed clock arrivals, in place of the platform's.
 

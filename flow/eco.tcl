@@ -17,16 +17,40 @@
 # same buffer, whatever its drive: run P17's top left one input buffer
 # (sg13g2_buf_1) driving 310 fF against its 300 fF.
 #
-# The edit needs no timing in this session: the buffers are made in the
-# database (the resizer's insert_buffer stopped in an ECO session with a
-# floating-point exception, and its estimator with EST-0104 after database
-# edits, run P15), every other cell stays locked, only the changed nets are
-# routed again, and sign-off judges the result.
+# Outputs over their slew limit in sign-off's slow-corner slew report
+# (VVP_ECO_SLEW_REPORT), or the drivers of inputs over it, get the same
+# buffer: run P18's top left two enable nets of input-FIFO clock gates at
+# 2.75 ns against 2.51.
+#
+# Hold endpoints under VVP_ECO_HOLD_MARGIN in sign-off's fast-corner hold
+# reports (VVP_ECO_HOLD_REPORTS) get a delay cell (sg13g2_dlygate4sd1_1)
+# ahead of the endpoint pin, where the pin's setup slack leaves room for
+# it. Run P18's top met hold in sign-off by 0.0035 and 0.0056 ns at two
+# scan data pins, which the own flat timing across the levels, on the
+# flow's extraction, read at -0.036 ns.
+#
+# The top's core_clk registers that arrive later than the partitions'
+# window allows (its end plus 0.1 ns, less what the top's earliest register
+# lies before the window's start, less 0.03 ns) lose stages of the delay
+# chains that the tree's floor step put ahead of them, where the hold of
+# the paths that they launch and the setup of the paths that they capture
+# leave room for the removed delay. Run P18's routed top had 127 registers
+# behind five such chains at 3.76 to 3.85 ns against the partitions'
+# window of 3.40 to 3.67 ns (own clock-tree check).
+#
+# Timing is read once, before any edit, on the flow's extraction of the
+# routed top. The edits themselves are made in the database (the
+# resizer's insert_buffer stopped in an ECO session with a floating-point
+# exception, and its estimator with EST-0104 after database edits, run
+# P15), every other cell stays locked, only the changed nets are routed
+# again, and sign-off judges the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_dir [file dirname $::env(RESULTS_DIR)]/base
 set ::env(RESULTS_DIR_ECO) $::env(RESULTS_DIR)
 set ::env(RESULTS_DIR) $base_dir
 load_design 6_final.odb 6_final.sdc
+read_spef $base_dir/6_final.spef
+set_propagated_clock [all_clocks]
 set ::env(RESULTS_DIR) $::env(RESULTS_DIR_ECO)
 
 set report_file $::env(VVP_ECO_SETUP_REPORT)
@@ -137,8 +161,353 @@ set over [eco_capacitance_drivers $::env(VVP_ECO_CAP_REPORT)]
 dict for {name entry} $over {
     dict set weak $name $entry
 }
-if {[dict size $weak] == 0} {
-    error "eco: no violated path and no output over its capacitance limit"
+
+# Pins over their slew limit: lines of the form
+# 'INSTANCE/PIN  LIMIT  SLEW  SLACK (VIOLATED)'. An input pin's net driver
+# gets the buffer.
+proc eco_slew_drivers {report_file} {
+    set handle [open $report_file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set over [dict create]
+    set read 0
+    foreach line $lines {
+        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} \
+                $line -> name limit slew slack verdict]} {
+            error "eco: line of $report_file not understood: $line"
+        }
+        incr read
+        if {$verdict ne "VIOLATED"} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: pin $name of $report_file not found"
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                error "eco: no single driver found for $name of $report_file"
+            }
+            set pin $drivers
+        }
+        set inst [get_cells -of_objects $pin]
+        dict set over [get_full_name $inst] \
+            [list [get_property $pin lib_pin_name] [get_property $inst ref_name] 0.0]
+    }
+    if {$read == 0} {
+        error "eco: no pin read in $report_file"
+    }
+    puts "eco: $read pins read in the slew report, [dict size $over] drivers over their limit"
+    return $over
+}
+set over [eco_slew_drivers $::env(VVP_ECO_SLEW_REPORT)]
+dict for {name entry} $over {
+    dict set weak $name $entry
+}
+
+# ----------------------------------------------------------------------------
+# Hold endpoints under the margin
+# ----------------------------------------------------------------------------
+
+# A path's endpoint pin is the last pin line before its data arrival time.
+proc eco_hold_pins {report_file margin} {
+    set handle [open $report_file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins [dict create]
+    set read 0
+    set endpoint ""
+    set last ""
+    set in_data 0
+    foreach line $lines {
+        if {[regexp {^Startpoint: } $line]} {
+            set in_data 1
+            set last ""
+            continue
+        }
+        if {$in_data && [regexp {^\s+(?:\d+\s+[0-9.]+\s+)?[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\(\S+\)\s*$} $line -> pin]} {
+            set last $pin
+            continue
+        }
+        if {[regexp {data arrival time} $line]} {
+            set endpoint $last
+            set in_data 0
+            continue
+        }
+        if {[regexp {^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack]} {
+            if {$endpoint eq ""} {
+                error "eco: no endpoint pin read ahead of a slack in $report_file"
+            }
+            incr read
+            if {$slack < $margin && ![dict exists $pins $endpoint]} {
+                dict set pins $endpoint $slack
+            }
+            set endpoint ""
+        }
+    }
+    if {$read == 0} {
+        error "eco: no path read in $report_file"
+    }
+    puts "eco: $read hold paths read in $report_file, [dict size $pins] endpoints under $margin ns"
+    return $pins
+}
+set hold_margin $::env(VVP_ECO_HOLD_MARGIN)
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_pins [dict create]
+foreach report_file $::env(VVP_ECO_HOLD_REPORTS) {
+    dict for {name slack} [eco_hold_pins $report_file $hold_margin] {
+        if {![dict exists $hold_pins $name] || $slack < [dict get $hold_pins $name]} {
+            dict set hold_pins $name $slack
+        }
+    }
+}
+# The delay cell adds about 0.4 ns at the slow corner: an endpoint keeps
+# 0.8 ns of setup slack after it or is left, and named.
+set hold_edits {}
+dict for {name slack} $hold_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco: hold endpoint $name not found"
+    }
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    if {$setup < 0.8} {
+        puts [format "eco: hold endpoint %s (%.4f ns) left: setup slack %.3f ns" $name $slack $setup]
+        continue
+    }
+    lappend hold_edits $name
+    puts [format "eco: hold endpoint %s (%.4f ns), setup slack %.3f ns, gets %s" $name $slack $setup $hold_cell]
+}
+
+# ----------------------------------------------------------------------------
+# Late top registers: floor delay stages
+# ----------------------------------------------------------------------------
+
+set lane_tree ""
+set lane_tree_min ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *vvp_lane_slow.lib $lib]} {
+        set view_file [open $lib]
+        set text [read $view_file]
+        close $view_file
+        regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree
+        regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree_min
+    }
+}
+if {$lane_tree eq "" || $lane_tree_min eq ""} {
+    error "eco: no min and max_clock_tree_path in the partition's slow view"
+}
+# Rising core_clk arrival in ns at one corner, midway between its early and
+# late paths, so that the derates cancel, as the own clock-tree check reads
+# it. With both corners loaded, a pin's arrival properties mix them: run
+# P18's latest top register read 4.040 ns late at the slow corner and 1.610
+# ns early at the fast one, against 3.649 to 4.040 ns at the slow corner.
+proc eco_arrival {pin corner} {
+    set times {}
+    foreach vertex [$pin vertices] {
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> name] && $name eq $corner} {
+                    lappend times [$path arrival]
+                }
+            }
+            $paths finish
+        }
+    }
+    if {![llength $times]} {
+        error "eco: no $corner core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+
+set lane_arrivals {}
+set top_arrivals {}
+set top_arrival [dict create]
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst ref_name] eq "vvp_lane"} {
+        # The partition's core_clk pin; its other clock pins are not its
+        # tree's root
+        if {[get_property $pin lib_pin_name] eq "core_clk"} {
+            lappend lane_arrivals [eco_arrival $pin slow]
+        }
+        continue
+    }
+    set arrival [eco_arrival $pin slow]
+    lappend top_arrivals $arrival
+    set db_pin [sta::sta_to_db_pin $pin]
+    dict set top_arrival "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $arrival
+}
+if {[llength $lane_arrivals] != 4 || ![llength $top_arrivals]} {
+    error "eco: expected four partition clock pins and the top's registers, found [llength $lane_arrivals] and [llength $top_arrivals]"
+}
+set window_low [expr {[tcl::mathfunc::min {*}$lane_arrivals] + $lane_tree_min}]
+set window_high [expr {[tcl::mathfunc::max {*}$lane_arrivals] + $lane_tree}]
+set top_low [tcl::mathfunc::min {*}$top_arrivals]
+set top_high [tcl::mathfunc::max {*}$top_arrivals]
+# The own check allows the top's window to exceed the partitions' by 0.1 ns
+# in all. The partitions' window from the view lies about 0.1 ns earlier
+# than the flat reading of the routed partitions (run P18: 3.306 to 3.562
+# ns here against 3.402 to 3.670 ns in the own check), while its width
+# agrees within 0.02 ns; so the top's earliest register, which no removal
+# moves, anchors the window: the latest allowed is that register plus the
+# partitions' width plus 0.1 ns, less 0.03 ns of margin.
+set allowed [expr {$top_low + ($window_high - $window_low) + 0.1 - 0.03}]
+puts [format "eco: partitions' window %.3f to %.3f ns, top registers %.3f to %.3f ns, latest allowed %.3f ns" \
+    $window_low $window_high $top_low $top_high $allowed]
+
+# Sinks below an instance's output, through clock buffers and gates
+proc eco_clock_sinks {inst} {
+    set sinks {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set key "[$load getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $::top_arrival $key]} {
+                lappend sinks $key
+            } elseif {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$load getMaster] getName]]} {
+                lappend sinks {*}[eco_clock_sinks $load]
+            }
+        }
+    }
+    return $sinks
+}
+proc eco_stage_delay {inst corner} {
+    set sta_inst [sta::find_instance [$inst getName]]
+    set in [get_pins -of_objects $sta_inst -filter "lib_pin_name == A"]
+    set out [get_pins -of_objects $sta_inst -filter "lib_pin_name == X"]
+    return [expr {[eco_arrival $out $corner] - [eco_arrival $in $corner]}]
+}
+proc eco_driver_inst {inst} {
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set block [ord::get_db_block]
+set removals {}
+foreach inst [$block getInsts] {
+    if {![string match core_clk_floor_delay_* [$inst getName]]} {
+        continue
+    }
+    # Chains are walked from their head, the stage that no floor stage drives
+    set driver [eco_driver_inst $inst]
+    if {$driver ne "NULL" && [string match core_clk_floor_delay_* [$driver getName]]} {
+        continue
+    }
+    set chain [list $inst]
+    while 1 {
+        set out [[lindex $chain end] findITerm X]
+        set loads {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match core_clk_floor_delay_* [[lindex $loads 0] getName]]} {
+            lappend chain [lindex $loads 0]
+        } else {
+            break
+        }
+    }
+    set sinks [eco_clock_sinks [lindex $chain 0]]
+    if {![llength $sinks]} {
+        continue
+    }
+    set times [lmap key $sinks {dict get $top_arrival $key}]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest <= $allowed} {
+        continue
+    }
+    # Stages come off from the chain's head while its latest sink is late
+    # and its earliest stays at or after the top's earliest register
+    set earliest [tcl::mathfunc::min {*}$times]
+    set slow 0.0
+    set fast 0.0
+    set stages {}
+    foreach stage $chain {
+        if {$latest - $slow <= $allowed} {
+            break
+        }
+        set stage_slow [eco_stage_delay $stage slow]
+        if {$earliest - $slow - $stage_slow < $top_low} {
+            break
+        }
+        set slow [expr {$slow + $stage_slow}]
+        set fast [expr {$fast + [eco_stage_delay $stage fast]}]
+        lappend stages $stage
+    }
+    set names [lmap stage $stages {$stage getName}]
+    if {![llength $stages]} {
+        puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns, kept: no stage fits above the earliest top register" \
+            [[lindex $chain 0] getName] [llength $sinks] $earliest $latest]
+        continue
+    }
+    set cells {}
+    foreach key $sinks {
+        lappend cells [sta::find_instance [join [lrange [split $key /] 0 end-1] /]]
+    }
+    # Setup of the paths that the sinks capture must absorb the removed
+    # delay. Hold of the paths that they launch must too, or their
+    # endpoints (at most 40, each with 0.8 ns of setup slack) get delay
+    # cells with the hold endpoints above.
+    set setup_paths [find_timing_paths -to $cells -path_delay max -group_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    set hold_paths [find_timing_paths -from $cells -path_delay min -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+    set short {}
+    set verdict removed
+    if {$setup < $slow + 0.05} {
+        set verdict "kept (setup)"
+    } elseif {$hold < $fast + 0.03} {
+        set paths [find_timing_paths -from $cells -path_delay min -group_path_count 41 \
+            -endpoint_path_count 1 -slack_max [expr {$fast + 0.03}]]
+        # A later search frees these paths: read their endpoints first
+        set endpoints [lmap path $paths {$path pin}]
+        set path_count [llength $paths]
+        foreach endpoint $endpoints {
+            set setup_end [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
+            if {[llength $setup_end] && [get_property [lindex $setup_end 0] slack] < 0.8} {
+                set verdict "kept (hold endpoint [get_full_name $endpoint] without setup room)"
+                break
+            }
+            lappend short [get_full_name $endpoint]
+        }
+        if {$path_count > 40} {
+            set verdict "kept (more than 40 hold endpoints)"
+        }
+    }
+    if {$verdict eq "removed"} {
+        lappend removals {*}$names
+        foreach name $short {
+            if {$name ni $hold_edits} {
+                lappend hold_edits $name
+            }
+        }
+    }
+    puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns; stages %s (%.3f ns slow, %.3f ns fast) %s: hold from them %.4f ns (%d endpoints get delay cells), setup into them %.4f ns" \
+        [[lindex $chain 0] getName] [llength $sinks] $earliest $latest $names $slow $fast $verdict $hold \
+        [expr {$verdict eq "removed" ? [llength $short] : 0}] $setup]
+}
+
+if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals]} {
+    error "eco: no violated path, no pin over its limit, no hold endpoint under the margin and no late register"
 }
 
 # ----------------------------------------------------------------------------
@@ -197,6 +566,47 @@ dict for {name entry} $weak {
     puts [format "eco: %s/%s (%s, %.1f fF, %d loads) now drives eco_drive_%d" \
         $name $pin $master $cap [llength $loads] $added]
 }
+
+set hold_master [[ord::get_db] findMaster $hold_cell]
+set held 0
+foreach name $hold_edits {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    incr held
+    set cell [odb::dbInst_create $block $hold_master eco_hold_$held]
+    lassign [[$iterm getInst] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setSourceType TIMING
+    set out_net [odb::dbNet_create $block eco_hold_${held}_net]
+    $iterm disconnect
+    $iterm connect $out_net
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out_net
+    dict set touched [$net getName] $net
+    dict set touched [$out_net getName] $out_net
+    puts "eco: $name now behind eco_hold_$held"
+}
+
+# A removed stage's loads join the net on its input
+set removed 0
+foreach name $removals {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    dict unset touched [$out_net getName]
+    odb::dbNet_destroy $out_net
+    dict set touched [$in_net getName] $in_net
+    incr removed
+}
+puts "eco: $held hold delay cells, $removed floor delay stages removed"
 global_connect
 
 detailed_placement
@@ -207,6 +617,41 @@ foreach name $locked {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Neighbours of the new cells lose their wires too: run P18's first ECO
+# route stopped with DRT-1231 on a scan data pin beside a new delay cell,
+# a net that the edit had not touched. Every signal net of a cell within
+# 6 um across or one row of a new cell is drawn again.
+set halo [expr {6 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+    if {![regexp {^eco_(drive|hold)_\d+$} [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr neighbour_nets
+            }
+        }
+    }
+}
+puts "eco: $neighbour_nets nets of the new cells' neighbours drawn again"
 
 # The changed nets lose their wires, so that the router draws them again
 set destroyed 0
@@ -224,8 +669,58 @@ global_route -end_incremental
 repair_antennas -iterations 3
 check_placement -verbose
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 30 -verbose 1
+# The router stops with DRT-1231 on a pin without an access point, also
+# on nets that the edit did not touch (run P18: a scan data pin of a
+# synchronizer in the input FIFO after the halo above). The pins come from
+# this session's log, their nets lose their wires and get new guides, and
+# the route runs again, up to six times.
+proc eco_detailed_route {} {
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
+    set log_file $::env(LOG_DIR)/$stem.log
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                -droute_end_iter 30 -verbose 1} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set handle [open $log_file]
+        set text [read $handle]
+        close $handle
+        set nets [dict create]
+        foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            # The router prints the database's name, escapes included
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: instance of $name (DRT-1231) not found"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+        if {![dict size $nets]} {
+            error "eco: DRT-1231 without a pin read in $log_file"
+        }
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        puts "eco: route attempt $attempt stopped on DRT-1231, nets drawn again: [dict keys $nets]"
+    }
+    error "eco: detailed route still stopped on DRT-1231 after six attempts"
+}
+eco_detailed_route
 
 # The router also redraws neighbouring nets: in run P17's ECO one of them,
 # untouched by the edit, ended at an antenna ratio of 209 against 200. As
@@ -234,8 +729,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-        -droute_end_iter 30 -verbose 1
+    eco_detailed_route
     incr antenna_rounds
 }
 puts "eco: $antenna_rounds antenna repair rounds after the detailed route"

@@ -270,21 +270,30 @@ top-report: $(FLOW_STAMP)/top-place.done
 # eco.tcl changes.
 TOP_ECO_SETUP_REPORT = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/setup.rpt
 TOP_ECO_CAP_REPORT   = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/max_capacitance.rpt
+TOP_ECO_SLEW_REPORT  = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/slow_1p08V_125C/max_slew.rpt
+TOP_ECO_HOLD_REPORTS = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/fast_1p32V_m40C/hold.rpt \
+                       $(VVP_ROOT)/$(TOP_PRECHECK)/timing/shift/fast_1p32V_m40C/hold.rpt
+# Sign-off's hold slack at which an endpoint gets a delay cell: the own flat
+# timing, on the flow's extraction, read run P18's worst top endpoint
+# 0.040 ns below sign-off's figure
+TOP_ECO_HOLD_MARGIN  = 0.04
 TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
-               VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT) VVP_ECO_CAP_REPORT=$(TOP_ECO_CAP_REPORT)
+               VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT) VVP_ECO_CAP_REPORT=$(TOP_ECO_CAP_REPORT) \
+               VVP_ECO_SLEW_REPORT=$(TOP_ECO_SLEW_REPORT) VVP_ECO_HOLD_REPORTS='$(TOP_ECO_HOLD_REPORTS)' \
+               VVP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+TOP_ECO_REPORTS = $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) $(TOP_ECO_HOLD_REPORTS)
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
 .PHONY: top-eco
 top-eco: $(FLOW_STAMP)/top-eco.done
 
 $(FLOW_STAMP)/top-eco.inputs: FORCE
-	test -s $(TOP_ECO_SETUP_REPORT)
-	test -s $(TOP_ECO_CAP_REPORT)
-	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT))
+	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_REPORTS))
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(FLOW_STAMP)/top-eco.inputs
-	test -s $(TOP_ECO_SETUP_REPORT)
+	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(VVP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
