@@ -402,6 +402,7 @@ proc eco_driver_inst {inst} {
 
 set block [ord::get_db_block]
 set removals {}
+set sink_shift [dict create]
 foreach inst [$block getInsts] {
     if {![string match core_clk_floor_delay_* [$inst getName]]} {
         continue
@@ -495,6 +496,9 @@ foreach inst [$block getInsts] {
     }
     if {$verdict eq "removed"} {
         lappend removals {*}$names
+        foreach key $sinks {
+            dict set sink_shift $key $slow
+        }
         foreach name $short {
             if {$name ni $hold_edits} {
                 lappend hold_edits $name
@@ -506,8 +510,82 @@ foreach inst [$block getInsts] {
         [expr {$verdict eq "removed" ? [llength $short] : 0}] $setup]
 }
 
-if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals]} {
+# ----------------------------------------------------------------------------
+# Top SRAM clock pins in the early half of the top's window
+# ----------------------------------------------------------------------------
+
+# The removals narrow the top's window from its late end and move its
+# middle earlier: run P18's ECO top read the geometry table's clock pin at
+# 3.556 ns against a middle of 3.532 ns (window 3.391 to 3.673 ns), where
+# the base top had it in the early half of 3.397 to 3.840 ns. A top SRAM
+# clock pin that the removals leave later than 0.01 ns before the new
+# middle joins the net ahead of its driving buffer, up to three buffers
+# up, where the setup of the paths that it captures and the hold of those
+# that it launches leave room for the gain.
+set new_times {}
+dict for {key arrival} $top_arrival {
+    lappend new_times [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
+}
+set new_middle [expr {([tcl::mathfunc::min {*}$new_times] + [tcl::mathfunc::max {*}$new_times]) / 2}]
+set sram_moves {}
+dict for {key arrival} $top_arrival {
+    set slash [string last / $key]
+    set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set arrival [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
+    if {$arrival <= $new_middle - 0.01} {
+        continue
+    }
+    set iterm [$inst findITerm [string range $key [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set slow 0.0
+    set fast 0.0
+    set levels 0
+    while {$arrival - $slow > $new_middle - 0.01 && $levels < 3} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        # The pin stays at or after the top's earliest register
+        set stage_slow [eco_stage_delay $driver slow]
+        if {$arrival - $slow - $stage_slow < [tcl::mathfunc::min {*}$new_times]} {
+            break
+        }
+        set slow [expr {$slow + $stage_slow}]
+        set fast [expr {$fast + [eco_stage_delay $driver fast]}]
+        set net [[$driver findITerm A] getNet]
+        incr levels
+    }
+    set cell [sta::find_instance [$inst getName]]
+    set setup_paths [find_timing_paths -to $cell -path_delay max -group_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    set hold_paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+    set verdict moved
+    if {$arrival - $slow > $new_middle - 0.01} {
+        set verdict "kept (no buffer ahead of it gives the gain)"
+    } elseif {$setup < $slow + 0.05 || $hold < $fast + 0.03} {
+        set verdict "kept (timing)"
+    } else {
+        lappend sram_moves [list $iterm $net]
+    }
+    puts [format "eco: SRAM clock pin %s at %.3f ns against the new middle %.3f ns: %d buffers up (%.3f ns slow, %.3f ns fast) %s; setup into it %.4f ns, hold from it %.4f ns" \
+        $key $arrival $new_middle $levels $slow $fast $verdict $setup $hold]
+}
+
+if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]} {
     error "eco: no violated path, no pin over its limit, no hold endpoint under the margin and no late register"
+}
+if {[info exists ::env(VVP_ECO_DRY_RUN)] && $::env(VVP_ECO_DRY_RUN)} {
+    puts "eco: dry run, no edit made and nothing written"
+    exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -606,7 +684,15 @@ foreach name $removals {
     dict set touched [$in_net getName] $in_net
     incr removed
 }
-puts "eco: $held hold delay cells, $removed floor delay stages removed"
+foreach move $sram_moves {
+    lassign $move iterm net
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$old_net getName] $old_net
+    dict set touched [$net getName] $net
+}
+puts "eco: $held hold delay cells, $removed floor delay stages removed, [llength $sram_moves] SRAM clock pins moved up"
 global_connect
 
 detailed_placement
