@@ -348,7 +348,8 @@ average latency, so both levels balance their leaves after it:
   would keep less than 0.03 ns get a delay cell (run P18: five stages, 96
   registers' chain with ten delay cells). A top SRAM clock pin that the
   narrower window leaves in its late half joins the net ahead of its
-  driving buffer (commit after run P18, read in a dry run only).
+  driving buffer (added after run P18, and read so far only in a dry run
+  on run P18's base top).
 - Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
   that matched the routed clock arrivals, in place of the platform's.
 

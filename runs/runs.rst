@@ -300,6 +300,43 @@ figures of the routed lane are sign-off's, at every corner.
      - 8,328,096 um2
      - 35,285
 
+   * - P18
+     - ``vvp_lane``
+     - clean run, both clock pins of each SRAM on one net and the window
+       after the latest SRAM pin, full sign-off: PASS
+     - +0.593 (sign-off, slow)
+     - 0
+     - +0.038 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.98%
+     - 14,077
+   * - P18
+     - ``vvp``
+     - clean run, top floor at the partitions' window middle plus 0.1 ns;
+       sign-off's timing group only: FAIL (four slew pins); own checks:
+       flat hold -0.036 ns, top registers 0.171 ns past the partitions'
+       window
+     - +0.396 (sign-off, slow)
+     - 0
+     - +0.0035 (sign-off, fast)
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P18
+     - ``vvp`` (eco)
+     - ECO stage with its clock step (two drive buffers, twelve delay
+       cells, five floor delay stages removed, one antenna round), full
+       sign-off: PASS
+     - +0.390 (sign-off, slow)
+     - 0
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 35,286
+
 2. Records
 ==========
 
@@ -315,3 +352,5 @@ figures of the routed lane are sign-off's, at every corner.
 * P15: clean sign-off after the P13 fixes, release 1.0
 * P16: clean sign-off after the P15 fixes and the top's ECO, the release run
 * P17: sign-off with the ECO stage inside make signoff
+* P18: sign-off with the partition's SRAM clock join and the ECO stage's
+  clock step

@@ -4,34 +4,34 @@ vvp,bench_lane_lost_cycles_per_retire,32
 vvp,bench_retire_latency_cycles,33
 vvp,bench_ring_latency_cycles,68
 vvp,bench_short_row_lost_cycles_per_retire,32
-vvp,cell_area_um2,764503
+vvp,cell_area_um2,763311
 vvp,core_area_um2,8.28944e+06
 vvp,die_area_um2,8.3281e+06
-vvp,excepted_endpoints,2260
+vvp,excepted_endpoints,2264
 vvp,exceptions,20
-vvp,hold_slack_ns,0.038882
+vvp,hold_slack_ns,0.062076
 vvp,max_delays_ns,8.695
 vvp,period_ns,10
-vvp,power_mw,84.8796
-vvp,setup_slack_ns,0.052241
+vvp,power_mw,84.6293
+vvp,setup_slack_ns,0.390157
 vvp,synth_cells,20917
-vvp,timed_endpoints,30270
-vvp,wire_length_um,2.87607e+06
+vvp,timed_endpoints,30272
+vvp,wire_length_um,2.9165e+06
 vvp_lane,bench_frame_end_cycles,1172
 vvp_lane,bench_lane_lost_cycles_per_retire,32
 vvp_lane,bench_retire_latency_cycles,32
 vvp_lane,bench_ring_latency_cycles,68
 vvp_lane,bench_short_row_lost_cycles_per_retire,32
-vvp_lane,cell_area_um2,255696
+vvp_lane,cell_area_um2,255905
 vvp_lane,core_area_um2,1.62053e+06
 vvp_lane,die_area_um2,1.63819e+06
 vvp_lane,excepted_endpoints,3052
 vvp_lane,exceptions,11
-vvp_lane,hold_slack_ns,0.034931
+vvp_lane,hold_slack_ns,0.037686
 vvp_lane,max_delays_ns,8.695
 vvp_lane,period_ns,8.695
-vvp_lane,power_mw,12.7273
-vvp_lane,setup_slack_ns,0.605335
+vvp_lane,power_mw,12.714
+vvp_lane,setup_slack_ns,0.59348
 vvp_lane,synth_cells,8628
 vvp_lane,timed_endpoints,9644
-vvp_lane,wire_length_um,693141
+vvp_lane,wire_length_um,692836
