@@ -348,8 +348,9 @@ average latency, so both levels balance their leaves after it:
   would keep less than 0.03 ns get a delay cell (run P18: five stages, 96
   registers' chain with ten delay cells). A top SRAM clock pin that the
   narrower window leaves in its late half joins the net ahead of its
-  driving buffer (added after run P18, and read so far only in a dry run
-  on run P18's base top).
+  driving buffer (run P19: the geometry table's clock pin moved one
+  buffer up, to 3.416 ns in a top window of 3.392 to 3.674 ns; run P18,
+  without this step, left it at 3.556 ns, after the window's middle).
 - Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
   that matched the routed clock arrivals, in place of the platform's.
 

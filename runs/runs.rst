@@ -337,6 +337,41 @@ figures of the routed lane are sign-off's, at every corner.
      - 8,328,096 um2
      - 35,286
 
+   * - P19
+     - ``vvp_lane``
+     - one clean make signoff (the flow of P18), full sign-off: PASS
+     - +0.593 (sign-off, slow)
+     - 0
+     - +0.038 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.98%
+     - 14,077
+   * - P19
+     - ``vvp``
+     - the same clean run; sign-off's timing group only: FAIL (four slew
+       pins), which started the ECO stage
+     - +0.396 (sign-off, slow)
+     - 0
+     - +0.0035 (sign-off, fast)
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P19
+     - ``vvp`` (eco)
+     - ECO stage inside make signoff (two drive buffers, twelve delay
+       cells, five floor delay stages removed, one SRAM clock pin moved
+       up, one antenna round), full sign-off: PASS; every own check
+       passes
+     - +0.215 (sign-off, slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 35,284
+
 2. Records
 ==========
 
@@ -354,3 +389,5 @@ figures of the routed lane are sign-off's, at every corner.
 * P17: sign-off with the ECO stage inside make signoff
 * P18: sign-off with the partition's SRAM clock join and the ECO stage's
   clock step
+* P19: closure from one clean make signoff, both levels signed off and
+  every own check met

@@ -4,19 +4,19 @@ vvp,bench_lane_lost_cycles_per_retire,32
 vvp,bench_retire_latency_cycles,33
 vvp,bench_ring_latency_cycles,68
 vvp,bench_short_row_lost_cycles_per_retire,32
-vvp,cell_area_um2,763311
+vvp,cell_area_um2,763300
 vvp,core_area_um2,8.28944e+06
 vvp,die_area_um2,8.3281e+06
 vvp,excepted_endpoints,2264
 vvp,exceptions,20
-vvp,hold_slack_ns,0.062076
+vvp,hold_slack_ns,0.069022
 vvp,max_delays_ns,8.695
 vvp,period_ns,10
-vvp,power_mw,84.6293
-vvp,setup_slack_ns,0.390157
+vvp,power_mw,84.6381
+vvp,setup_slack_ns,0.215194
 vvp,synth_cells,20917
 vvp,timed_endpoints,30272
-vvp,wire_length_um,2.9165e+06
+vvp,wire_length_um,2.91624e+06
 vvp_lane,bench_frame_end_cycles,1172
 vvp_lane,bench_lane_lost_cycles_per_retire,32
 vvp_lane,bench_retire_latency_cycles,32

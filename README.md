@@ -9,45 +9,35 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P18 (ECO)](runs/vvp_routed.png)
+![Routed top level, run P19 (ECO)](runs/vvp_routed.png)
 
-![Routed lane partition, run P18](runs/vvp_lane_routed.png)
+![Routed lane partition, run P19](runs/vvp_lane_routed.png)
 
-**Status: run P18, both levels SIGNOFF PASS, the top through the ECO stage;
-every own check passes but one SRAM clock pin of the clock-tree check. Release 1.1 (run P16) is
-the last release.**
+**Status: run P19, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `806d03b`: both levels SIGNOFF PASS, every own check
+passes, `signoff/pending` is empty. Release 1.1 (run P16) is the last
+release.**
 
-Run P18 started as one `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit `9b9a559`, with both clock pins of each partition SRAM on
-one net and the top's window floor lifted. The own checks on its routed
-top read a flat hold miss (-0.036 ns), top registers 0.171 ns after the
-partitions' window, and sign-off's timing group four pins over their slew
-limit, which the ECO stage of that commit did not handle. The run was
-stopped, the ECO stage extended (commit `48c345f`: slew drivers, hold
-margins, and a clock step that takes floor delay stages off late top
-registers on the routed parasitics) and run in the same clone, and the
-remaining steps of `make signoff` ran there by hand. So the closure of one
-unbroken `make signoff` from a clean clone is still not shown. Record in
-[runs/](runs/runs.rst), Run P18. The hand-off views of run P18 were built
-and read back in that clone (`make views HANDOFF_RUN=P18`).
+Run P19 ran `make signoff` from an empty build folder with the thread
+counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
+HANDOFF_RUN=P19` for the hand-off views, with nothing edited or run by
+hand. Record in [runs/](runs/runs.rst), Run P19.
 
 * The lane partition `vvp_lane`: **SIGNOFF PASS** (28 checks), setup
-  +0.593 ns, hold +0.038 ns; all 32 partition SRAM clock pins in the early
-  half of their window.
-* The top `vvp` from the flow (base variant), sign-off's timing group:
-  setup +0.396 ns (run P17's input-FIFO misses met without an ECO), two
-  clock-gate enable nets at 2.75 ns of slew against 2.51.
-* The top after the ECO stage (two drive buffers, twelve delay cells,
-  five floor delay stages removed): **SIGNOFF PASS** (29 checks), setup
-  +0.390 ns at the slow corner, hold +0.062 ns at the fast corner, DRC and
-  LVS clean.
-* The own checks pass but one: the clock-tree split is met (0.014 ns
-  between the levels against 0.1, 0.281 ns across them against 0.7), but
-  the geometry table's SRAM clock pin lies 0.024 ns in the late half of
-  the narrowed top window. Commit `6d819ba` adds the ECO step for it,
-  read so far only in a dry run.
-
-`signoff/pending` holds the clock-tree row with its figures and cause.
+  +0.593 ns, hold +0.038 ns.
+* The top `vvp` from the flow (base variant): sign-off's timing group
+  read four pins over their slew limit and hold endpoints under the ECO
+  stage's 0.04 ns margin, so `make signoff` ran the ECO stage: two drive
+  buffers, twelve delay cells, five floor delay stages removed, and the
+  geometry table's SRAM clock pin moved one buffer up.
+* The top after the ECO stage: **SIGNOFF PASS** (29 checks), setup
+  +0.215 ns at the slow corner, hold +0.069 ns at the fast corner, DRC
+  and LVS clean.
+* The own checks all pass, the clock-tree check with its split met
+  (0.018 ns between the levels against 0.1, 0.283 ns across them against
+  0.7) and all 33 SRAM clock pins in the early half of their windows.
+* The hand-off views (30) were built from the signed-off databases and
+  read back at three corners.
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
@@ -55,34 +45,34 @@ landed since, with its reason: the ring node now sees the core reset on
 
 ## Targets
 
-The targets of the requirements are listed against the figures of run P18
-(flow of commit `9b9a559`; the top's ECO stage of commit `48c345f`).
-Each figure names the check that produced it; the top's are the ECO top's
-unless marked.
+The targets of the requirements are listed against the figures of run P19
+(one `make signoff` from a clean clone of commit `806d03b`). Each figure
+names the check that produced it; the top's are the ECO top's unless
+marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.593 ns, hold +0.038 ns, met | sign-off `slack`, run P18 |
-| Core clock, top | 8.695 ns (115 MHz) | setup +0.390 ns (slow corner), hold +0.062 ns, met (base variant: setup +0.396 ns, hold +0.0035 ns) | sign-off `slack`, run P18 |
-| Timing across the levels | met | setup +0.578 ns (+1.419 ns across partitions); hold +0.012 ns (+0.253 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P18 ECO top |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P18 |
-| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P18 |
-| Port-register skew | 0.5 ns | lane 0.108 ns; top 0.235 ns | sign-off `clocks`, run P18 |
-| Clock slew | 150 ps (typical) | lane 90.4 ps; top 73.9 ps | sign-off `clocks`, run P18 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels (base top: two clock-gate enable nets at 2.75 ns against 2.51, mended by the ECO stage) | sign-off `electrical`, run P18 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P18 |
-| Utilization per partition | 52% within 1 point | 52.98% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P18 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P18 |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P18 ECO top |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.391 to 3.673 ns; skew 0.281 ns; split met (between levels 0.014 ns against 0.1, partition 0.260 ns against 0.3); one SRAM pin late (the top's geometry table, 0.024 ns after its window's middle) | `make clock-tree-check`, run P18 ECO top |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.77% + 0.33%, VSS 0.90% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P18 ECO top |
-| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P18 ECO top |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.593 ns, hold +0.038 ns, met | sign-off `slack`, run P19 |
+| Core clock, top | 8.695 ns (115 MHz) | setup +0.215 ns (slow corner), hold +0.069 ns, met (base variant: setup +0.396 ns, hold +0.0035 ns) | sign-off `slack`, run P19 |
+| Timing across the levels | met | setup +0.429 ns (+1.439 ns across partitions); hold +0.011 ns (+0.258 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P19 ECO top |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P19 |
+| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P19 |
+| Port-register skew | 0.5 ns | lane 0.108 ns; top 0.235 ns | sign-off `clocks`, run P19 |
+| Clock slew | 150 ps (typical) | lane 90.4 ps; top 71.9 ps | sign-off `clocks`, run P19 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels (base top: two clock-gate enable nets at 2.75 ns against 2.51, mended by the ECO stage) | sign-off `electrical`, run P19 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P19 |
+| Utilization per partition | 52% within 1 point | 52.98% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P19 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P19 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P19 ECO top |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.392 to 3.674 ns; skew 0.283 ns; split met (between levels 0.002 ns late end and 0.018 ns skew against 0.1, partition 0.259 ns against 0.3); 0 of 33 SRAM clock pins in the late half | `make clock-tree-check`, run P19 ECO top |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.77% + 0.33%, VSS 0.90% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P19 ECO top |
+| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P19 ECO top |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P18 (lane) |
-| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P18 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P18 |
-| Placed cells | 86,797 (specification, Size) | lane 14,077, top 35,286; about 91,590 in all | sign-off `placement`, run P18 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P19 (lane) |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P19 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P19 |
+| Placed cells | 86,797 (specification, Size) | lane 14,077, top 35,284; about 91,590 in all | sign-off `placement`, run P19 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
@@ -120,8 +110,10 @@ Section 2).
 Both levels are signed off: `vvp_lane` SIGNOFF PASS (28 checks; 29 with
 `--release` on the same databases in run P15), `vvp` after its ECO stage
 SIGNOFF PASS (29 checks), and with `--release` on the same databases
-SIGNOFF PASS (30 checks). The own clock-tree check's split stays open (`signoff/pending`), and the full closure, one
-`make signoff` with no ECO after it, is not reached.
+SIGNOFF PASS (30 checks). At release 1.1 the own clock-tree check's split
+was open (`signoff/pending`) and the full closure, one `make signoff` with
+no step after it, was not reached; run P19, after the release, reached
+both.
 
 Release 1.0 (tag `v1.0`) recorded run P15, with the top not signed off.
 
