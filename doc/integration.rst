@@ -18,7 +18,7 @@ The block holds four copies of the hardened partition ``vvp_lane``, one
 interface specification and the implementation in the specification.
 
 Figures marked with a run come from that run. The figures of these notes
-are run P16's, the clean run from which release 1.1 is made, with the top
+are run P19's, the clean run from which release 1.2 is made, with the top
 after its ECO stage, and its views were gathered from the signed-off
 databases (the partition's and the ECO top's) and their sign-off
 parasitics.
@@ -113,24 +113,24 @@ lines of the project's SDC are appended to each file.
 
 Each view is read back by the tool that will use it, as part of ``make
 views``. A read-back that cannot run, or that sees any tool warning while it
-reads, fails. The checks and their results on the views of run P16 are
+reads, fails. The checks and their results on the views of run P19 are
 listed below.
 
 =========================  ===================================================  ==========================================
-Check                      Reads                                                Run P16
+Check                      Reads                                                Run P19
 =========================  ===================================================  ==========================================
-``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.042 ns, hold +0.182 ns
+``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.215 ns, hold +0.162 ns
                            LEF and Liberty (pins compared), top netlist, SPEF
                            and func SDC
-``handoff-readback-typ``   as above, typical corner                             pass, setup +2.498 ns, hold +0.122 ns
-``handoff-readback-fast``  as above, fast corner                                pass, setup +3.352 ns, hold +0.070 ns
-``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 375,654 instances in ``vvp``,
+``handoff-readback-typ``   as above, typical corner                             pass, setup +2.626 ns, hold +0.129 ns
+``handoff-readback-fast``  as above, fast corner                                pass, setup +3.618 ns, hold +0.069 ns
+``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 378,600 instances in ``vvp``,
                            1 1P SRAM, 16 2P SRAMs, empty cells against list     12 empty cells
 ``handoff-budgets``        OpenSTA: flat netlists and SPEF, partition func SDC  pass (Section 10.2)
 =========================  ===================================================  ==========================================
 
 The slack of the read-back is reported and not judged. On the views of run
-P16 its setup at the slow corner, +0.042 ns, equals the ECO top's sign-off
+P19 its setup at the slow corner, +0.215 ns, equals the ECO top's sign-off
 figure in the func mode, and hold is met at every corner.
 
 The SDC writer and the read-back take the standard-cell Liberty from the
@@ -145,7 +145,7 @@ reference register for its ``ring_clk`` budgets than sign-off had.
 The flow's top GDS already holds the partition and SRAM layouts. The merge
 compares every cell that it finds filled with the cell of the same name in
 the partition GDS and the SRAM GDS files of the PDK, and fills a cell that is
-empty from its source. In run P16 every filled cell matched, and only the
+empty from its source. In run P19 every filled cell matched, and only the
 PLL cell was filled. ``vvp/empty_cells.txt`` lists the empty cells with
 the source files that leave each empty as well, and the cells that the merge
 filled. The cells listed below have no layout in ``vvp/vvp.gds``.
@@ -168,7 +168,7 @@ Note that 106 cells below the top in the flow's GDS hold some shapes twice,
 because the flow's merge adds a cell that two GDS files share by name once
 from each (standard cells from the partition's GDS and the cell library's
 GDS, SRAM leaf cells from both SRAM files). The copies are identical, and
-DRC and LVS of run P16 were clean on this GDS. The cells are listed at the
+DRC and LVS of run P19 were clean on this GDS. The cells are listed at the
 end of ``empty_cells.txt``.
 
 3. Outline and Pins
@@ -179,7 +179,7 @@ end of ``empty_cells.txt``.
 
 The die is 4,080.00 by 2,041.20 um, and its core keeps 1.92 um at the west
 and east edges and 3.78 um at the south and north edges. The macros of run
-P16 (as in run P15) are placed as listed below, in um from the die's south-west corner.
+P19 (as in runs P15 to P18) are placed as listed below, in um from the die's south-west corner.
 
 ==================================  ===========  ==========================================
 Instance                            Orientation  Box
@@ -212,7 +212,7 @@ are placed by edge as follows:
 * South, on Metal4: ``scan_in`` in the west pocket, ``scan_out`` in the east
   pocket and ``scan_en`` at the centre.
 
-The pins of run P16 (as in run P15) are listed below, with the span of their centres along
+The pins of run P19 (as in runs P15 to P18) are listed below, with the span of their centres along
 the edge (y on the west and east edges, x on the north and south edges).
 
 .. include:: integration_pins.rst
@@ -246,20 +246,19 @@ and meet no core net.
 4.2 IR drop
 -----------
 
-The static drops of run P16, ECO top (``make ir-split``) are listed below against
+The static drops of run P19, ECO top (``make ir-split``) are listed below against
 the shares of the specification, Section 8.1.
 
 ========  ===========  ===============  ==========  =============
 Supply    Top          Each partition   Total       Limit
 ========  ===========  ===============  ==========  =============
-``VDD``   0.74%        0.33%            1.07%       3% (1.5% each)
-``VSS``   0.68%        0.41%            1.10%       3% (1.5% each)
+``VDD``   0.77%        0.33%            1.10%       3% (1.5% each)
+``VSS``   0.90%        0.41%            1.31%       3% (1.5% each)
 ``VDDA``  0.01%                         0.01%       2%
 ``VSSA``  0.01%                         0.01%       2%
 ========  ===========  ===============  ==========  =============
 
-In the LVS extraction of the top of run P16 (base variant, whose supply
-wiring the ECO does not change), ``VDDA`` and ``VSSA`` are
+In the LVS extraction of the ECO top of run P19, ``VDDA`` and ``VSSA`` are
 nets of their own: each joins only its north pin and the PLL's pin of the
 same name (``make analog-supply``, which reads the extraction that
 sign-off's LVS leaves).
@@ -301,17 +300,17 @@ Clock              Frequency   Use
 The 115 MHz core clock is made by the PLL and passes the test mux at
 ``u_clock_reset.u_clock_mux.u_cell``, whose output is the root of
 ``core_clk``. The insertion from each clock's source to the top's registers
-on the views of run P16 is given below, the partitions' registers aside. The
+on the views of run P19 is given below, the partitions' registers aside. The
 source of ``core_clk`` is the PLL's ``CLK_OUT`` pin, and the others start at
 their ports.
 
 ==============  ==========  ==================  ========  ==================  ========
 Clock           Registers   Slow, range (ns)    Mean      Fast, range (ns)    Mean
 ==============  ==========  ==================  ========  ==================  ========
-``bf_clk``      3,824       1.815 to 2.154      2.030     0.776 to 0.932      0.875
-``fb_clk``      64          0.690 to 0.734      0.703     0.295 to 0.314      0.301
-``ring_clk``    277         0.973 to 1.123      1.099     0.405 to 0.481      0.464
-``core_clk``    2,819       3.080 to 3.571      3.266     1.372 to 1.528      1.441
+``bf_clk``      3,824       1.807 to 2.201      2.042     0.774 to 0.943      0.881
+``fb_clk``      64          0.691 to 0.727      0.700     0.294 to 0.310      0.300
+``ring_clk``    277         1.058 to 1.221      1.189     0.449 to 0.525      0.510
+``core_clk``    2,819       3.458 to 3.742      3.612     1.539 to 1.687      1.602
 ==============  ==========  ==================  ========  ==================  ========
 
 The outside delays of Section 10.1 count from the mean arrival at the
@@ -418,7 +417,7 @@ an undefined state, so test mode is left as follows:
 
 The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``,
 each of one clock domain, with ``scan_en`` as the shift enable and the clock
-gates' test enable. The chains of run P16 (as in run P15) are listed below, with ``k`` the
+gates' test enable. The chains of run P19 (as in runs P15 to P18) are listed below, with ``k`` the
 lane. They hold 14,868 flip-flops in all.
 
 ==========================  ==========  ==============  ================
@@ -468,15 +467,15 @@ outside delay on its ``core_clk`` ports and 26.2 ns on its ``ring_clk``
 ports. ``vvp_lane_budget.sdc`` carries these budgets, and
 ``vvp_lane_budget.txt`` sets each beside the worst outside delay that the
 top actually leaves the partition in flat timing of the four copies. The
-figures of run P16 at the slow corner, func mode, are listed below.
+figures of run P19 at the slow corner, func mode, are listed below.
 
 ==========================  ==========  ===========  ===========  ===========================
 Ports                       Clock       Budget (ns)  Flat (ns)    Worst pin
 ==========================  ==========  ===========  ===========  ===========================
-inputs                      core_clk    5.695        1.657        ``u_lane0/rd_ready``
-outputs                     core_clk    5.695        0.810        ``u_lane0/rd_data[15]``
-``ring_in``, valid          ring_clk    26.200       0.376        ``u_lane0/ring_in[6]``
-``ring_out``, valid         ring_clk    26.200       0.921        ``u_lane3/ring_out[3]``
+inputs                      core_clk    5.695        1.812        ``u_lane0/rd_ready``
+outputs                     core_clk    5.695        0.734        ``u_lane2/rd_data[0]``
+``ring_in``, valid          ring_clk    26.200       0.392        ``u_lane0/ring_in[6]``
+``ring_out``, valid         ring_clk    26.200       0.986        ``u_lane2/ring_out_valid``
 ==========================  ==========  ===========  ===========  ===========================
 
 The flat figure is the data arrival at the partition's first leaf pin (for an
@@ -490,19 +489,9 @@ partition's own SDC departs from the split.
 11. Open Misses
 ===============
 
-Both levels of run P16 are signed off, the top after its ECO stage. The
-one miss of the project's own checks is listed below, as the sign-off
-pending list holds it.
-
-=================================  ======================================================================
-Check                              Miss
-=================================  ======================================================================
-Core clock skew split              0.480 ns across the levels (limit 0.7), but 0.176 ns between the levels
-                                   against 0.1, and 8 SRAM clock pins in the late half of their window
-=================================  ======================================================================
-
-``signoff run --release`` passes on the ECO top of run P16 and on the
-partition (run P15's databases, identical to run P16's).
+Both levels of run P19 are signed off, the top after its ECO stage, and
+every own check passes; the sign-off pending list is empty. ``signoff run
+--release`` passes on the partition and on the ECO top of run P19.
 
 The following also stand open for integration:
 

@@ -192,7 +192,33 @@ The manifest names the commit with ``-dirty`` since ``--record`` had
 written this run's ``runs/signoff.csv`` into the clone's work tree; no
 other file of the clone changed.
 
-8. Outcome
+8. Release Bars
+================
+
+``signoff run signoff/vvp_lane.toml --release -j 4 --out
+build/signoff/vvp_lane.release`` and ``signoff run signoff/vvp.toml -D
+variant=eco --release -j 10 --out build/signoff/vvp.eco.release``, side by
+side from 02:59 in the same clone, on the databases that ``make signoff``
+had passed and with ``runs/signoff.csv`` as its ``--record`` had written
+it:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vvp_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 939 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vvp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+At a release the partition's mutants are judged on the design's own bench
+alone: 29 of 30 and 16 of 20 in control (limits 85% and 70%), the three
+survivors being those that the partition bench kills (design review,
+Section Surviving Mutants). The top's are 29 of 30 and 18 of 20, its
+three survivors shown equivalent there. The top's DRC took 939 s here
+against 4,105 s inside ``make signoff``, beside the own checks; the cause
+of the difference was not looked into.
+
+9. Outcome
 ==========
 
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone gave
@@ -201,7 +227,9 @@ after the ECO stage that the step ``make top-variant`` started on the
 base top's four slew pins and hold endpoints under 0.04 ns), and every own check
 passed, the clock-tree check with all 33 SRAM clock pins in the early
 half of their windows. The clock-tree row of ``signoff/pending`` is
-closed by this run; the README's targets are taken from it.
+closed by this run; the README's targets are taken from it. Both levels
+also pass the release bars on the same databases (Section 8), and
+release 1.2 is made from this run.
 
 What the run leaves:
 

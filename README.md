@@ -15,8 +15,8 @@ four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
 **Status: run P19, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of commit `806d03b`: both levels SIGNOFF PASS, every own check
-passes, `signoff/pending` is empty. Release 1.1 (run P16) is the last
-release.**
+passes, `signoff/pending` is empty. Release 1.2 is made from this
+run.**
 
 Run P19 ran `make signoff` from an empty build folder with the thread
 counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
@@ -97,25 +97,28 @@ input, as its header records.
 | `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`, which records run P16. Its hand-off
-views were built from the databases that sign-off passed, the lane's and
-the ECO top's (`make views HANDOFF_TOP_VARIANT=eco HANDOFF_RUN=P16`, at commit
-`4e92686` with the run's `runs/signoff.csv` in the work tree): 30 views, their
-read-back at three corners (setup +0.042 ns at the slow corner, hold +0.070 ns at the fast
-corner), the GDS check and the partition budgets pass (integration notes,
-Section 2).
+Release 1.2 is the commit tagged `v1.2`, which records run P19: one `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `806d03b`,
+then `make HANDOFF_RUN=P19` for the hand-off views in the same clone. Its
+30 views were built from the databases that sign-off passed, the lane's
+and the ECO top's, and read back at three corners (setup +0.215 ns at the
+slow corner, hold +0.069 ns at the fast corner); the GDS check and the
+partition budgets pass (integration notes, Section 2). The manifest names
+the commit as `806d03b...-dirty`, since `--record` had written the run's
+`runs/signoff.csv` into the clone.
 
-Both levels are signed off: `vvp_lane` SIGNOFF PASS (28 checks; 29 with
-`--release` on the same databases in run P15), `vvp` after its ECO stage
-SIGNOFF PASS (29 checks), and with `--release` on the same databases
-SIGNOFF PASS (30 checks). At release 1.1 the own clock-tree check's split
-was open (`signoff/pending`) and the full closure, one `make signoff` with
-no step after it, was not reached; run P19, after the release, reached
-both.
+Both levels are signed off in that run, `vvp_lane` SIGNOFF PASS (28
+checks) and `vvp` after its ECO stage SIGNOFF PASS (29 checks), and pass
+the release bars on the same databases: `signoff run --release` gives
+SIGNOFF PASS with 29 checks for `vvp_lane` and 30 for `vvp` (run P19
+record, Section 8). Every own check passes and `signoff/pending` is
+empty.
 
-Release 1.0 (tag `v1.0`) recorded run P15, with the top not signed off.
+Release 1.1 (tag `v1.1`) recorded run P16, with the own clock-tree check's
+split open and the closure of one `make signoff` not reached. Release 1.0
+(tag `v1.0`) recorded run P15, with the top not signed off.
 
 ## Layout of the repository
 
