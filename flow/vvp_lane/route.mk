@@ -29,8 +29,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
                   -sink_clustering_buffer sg13g2_buf_4
 
-# Clock wires as global routing reads them
+# Clock wires as the routed lane reads them. The top's values (1.0 ohm and
+# 0.17 fF per um) read run P20's routed lane 0.080 ns rms off its extracted
+# slow-corner arrivals (0.301 ns between the extremes); 0.5 ohm and
+# 0.135 fF per um read it 0.024 ns rms off, within -0.045 to +0.067 ns for
+# 98% of the registers (the fit is in the specification, Section Clock Tree).
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_wire.tcl
+export VVP_CLOCK_WIRE_RC = 0.5e-3 1.35e-4
 
 # Width of the core_clk sink window that clock_balance.tcl closes after the
 # tree, in ns. On global route, 0.2 ns there read 0.368 ns and 0.15 ns read
