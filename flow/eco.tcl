@@ -270,6 +270,37 @@ foreach report_file $::env(VVP_ECO_HOLD_REPORTS) {
         }
     }
 }
+# Sign-off's reports list the five worst paths of each group, so where
+# VVP_ECO_OWN_HOLD_MARGIN is set, every endpoint under it in the stage's own
+# hold timing (the flow's extraction, fast corner) joins them. On run P20's
+# routed partition that timing read the shift endpoint that sign-off missed
+# by 0.0072 ns at +0.0135 ns, and the own flat timing read it at -0.035 ns
+# behind the top's clock trunk: the partition's margin covers both offsets.
+# Seen once on that partition: 28 endpoints under 0.07 ns, of which
+# sign-off's reports listed five.
+if {[info exists ::env(VVP_ECO_OWN_HOLD_MARGIN)] && $::env(VVP_ECO_OWN_HOLD_MARGIN) ne ""} {
+    set own_margin $::env(VVP_ECO_OWN_HOLD_MARGIN)
+    set own_read 0
+    set own_added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $own_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        incr own_read
+        if {![dict exists $hold_pins $name]} {
+            incr own_added
+            dict set hold_pins $name $slack
+        } elseif {$slack < [dict get $hold_pins $name]} {
+            dict set hold_pins $name $slack
+        }
+    }
+    puts "eco: $own_read endpoints under $own_margin ns in the stage's own hold timing, $own_added not in sign-off's reports"
+}
+
 # The delay cell adds about 0.4 ns at the slow corner: an endpoint keeps
 # 0.8 ns of setup slack after it or is left, and named.
 set hold_edits {}

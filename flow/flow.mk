@@ -217,24 +217,29 @@ LANE_ECO_CAP_REPORT   = $(LANE_ECO_TIMING)/func/slow_1p08V_125C/max_capacitance.
 LANE_ECO_SLEW_REPORT  = $(LANE_ECO_TIMING)/func/slow_1p08V_125C/max_slew.rpt
 LANE_ECO_HOLD_REPORTS = $(LANE_ECO_TIMING)/func/fast_1p32V_m40C/hold.rpt \
                         $(LANE_ECO_TIMING)/shift/fast_1p32V_m40C/hold.rpt
-# The top's margin. The own flat timing reads the lane's paths behind the
-# top's clock trunk, and run P13 missed hold there by 0.008 ns inside a
-# lane that met it alone.
-LANE_ECO_HOLD_MARGIN  = 0.04
+# Sign-off's hold slack on the partition alone under which the ECO stage
+# runs, and the slack on the flow's extraction to which it mends every
+# endpoint. The own flat timing reads the lane's paths behind the top's
+# clock trunk: run P13 missed hold there by 0.008 ns inside a lane that met
+# it alone, and run P20 by 0.035 ns at a shift endpoint that sign-off read
+# at -0.0072 ns on the partition and the flow's extraction at +0.0135 ns.
+LANE_ECO_HOLD_MARGIN     = 0.07
+LANE_ECO_OWN_HOLD_MARGIN = 0.08
 LANE_ECO_REPORTS = $(LANE_ECO_SETUP_REPORT) $(LANE_ECO_CAP_REPORT) $(LANE_ECO_SLEW_REPORT) $(LANE_ECO_HOLD_REPORTS)
 LANE_ECO_RESULTS = $(FLOW_BUILD)/vvp_lane/results/ihp-sg13g2/vvp_lane/eco
 LANE_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                 DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp_lane/config.mk WORK_HOME=$(FLOW_BUILD)/vvp_lane \
                 VVP_ECO_SETUP_REPORT=$(LANE_ECO_SETUP_REPORT) VVP_ECO_CAP_REPORT=$(LANE_ECO_CAP_REPORT) \
                 VVP_ECO_SLEW_REPORT=$(LANE_ECO_SLEW_REPORT) VVP_ECO_HOLD_REPORTS='$(LANE_ECO_HOLD_REPORTS)' \
-                VVP_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)
+                VVP_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) VVP_ECO_OWN_HOLD_MARGIN=$(LANE_ECO_OWN_HOLD_MARGIN)
 
 .PHONY: lane-eco
 lane-eco: $(FLOW_STAMP)/lane-eco.done
 
 $(FLOW_STAMP)/lane-eco.inputs: FORCE
 	for report in $(LANE_ECO_REPORTS); do test -s $$report || exit 1; done
-	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(LANE_ECO_REPORTS))
+	@echo "hold $(LANE_ECO_HOLD_MARGIN) own $(LANE_ECO_OWN_HOLD_MARGIN)" > $@.margins
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(LANE_ECO_REPORTS) $@.margins)
 
 $(FLOW_STAMP)/lane-eco.done: $(FLOW_STAMP)/lane-final.done $(FLOW_STAMP)/lane-eco.inputs
 	for report in $(LANE_ECO_REPORTS); do test -s $$report || exit 1; done
