@@ -354,8 +354,8 @@ average latency, so both levels balance their leaves after it:
   that stays early by less than the smallest delay cell gets a
   ``sg13g2_buf_2`` in place of its ``sg13g2_buf_4``. Both clock
   pins of an SRAM are moved onto one clock net, the one whose driver lies
-  nearer, and the window starts at least 0.02 ns after the latest SRAM
-  pin, so that the SRAMs lead their registers.
+  nearer, and the window starts at the latest SRAM pin, so that the SRAMs
+  lead their registers.
 - Top: every register of ``core_clk`` is brought within 0.25 ns below the
   98th percentile of their arrivals, and every register of ``bf_clk`` within
   0.3 ns below the median, which lies among the input-FIFO storage
@@ -380,8 +380,17 @@ average latency, so both levels balance their leaves after it:
   driving buffer (run P19: the geometry table's clock pin moved one
   buffer up, to 3.416 ns in a top window of 3.392 to 3.674 ns; run P18,
   without this step, left it at 3.556 ns, after the window's middle).
-- Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
-  that matched the routed clock arrivals, in place of the platform's.
+- The top estimates clock wires at 1.0 ohm and 0.17 fF per um, the values
+  that matched its routed clock arrivals (run P13), in place of the
+  platform's. The partition estimates them at 0.5 ohm and 0.135 fF per um:
+  against run P20's routed partition at the slow corner, the top's values
+  read its 1,811 registers 0.164 ns late on average and 0.081 ns rms about
+  that (0.301 ns between the extremes), so that a window balanced to
+  0.208 ns routed as 0.369 ns; these read them 0.024 ns rms about their
+  mean, and 98% of them within -0.044 to +0.067 ns (``clock_wire_fit.tcl``
+  and ``clock_wire_fit.py``). Nineteen pairs of values between 0.15 and
+  1.0 ohm and 0.10 and 0.22 fF per um were tried on that partition; the
+  ones chosen lie in the flat part of the fit.
 
 The SRAMs' input hold of about 1 ns at the slow corner is met with delay in
 the data paths, not with SRAM clocks early beyond their level's window.

@@ -16,8 +16,8 @@
 #
 # A level may set its own values in VVP_CLOCK_WIRE_RC (ohm and pF per um).
 # On the routed lane of run P20, against its extracted arrivals at the slow
-# corner, the values above read the lane's 1,819 registers 0.164 ns late on
-# average, 0.080 ns rms about that, and 0.301 ns between the extremes, so that
+# corner, the values above read the lane's 1,811 registers 0.164 ns late on
+# average, 0.081 ns rms about that, and 0.301 ns between the extremes, so that
 # a window balanced to 0.208 ns routed as 0.369 ns. The lane's clock nets run
 # shorter on Metal2 and more on Metal3 to Metal5 than the top's trunks.
 set clock_wire_rc {1.0e-3 1.7e-4}

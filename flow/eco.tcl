@@ -67,7 +67,9 @@ set load_limit 40.0
 
 # A path's data part runs from the startpoint's output to the line with its
 # data arrival time. Output pins carry the fanout and capacitance columns.
-proc eco_weak_drivers {report_file load_limit} {
+# Sign-off's reports give capacitance in fF, the stage's own report in pF
+# (cap_scale 1000).
+proc eco_weak_drivers {report_file load_limit {slack_limit 0.0} {slew_limit 1e9} {cap_scale 1.0}} {
     set handle [open $report_file]
     set lines [split [read $handle] \n]
     close $handle
@@ -89,8 +91,8 @@ proc eco_weak_drivers {report_file load_limit} {
             set in_data -1
             continue
         }
-        if {[regexp {slack \((VIOLATED|MET)\)} $line -> verdict]} {
-            if {$verdict eq "VIOLATED"} {
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack verdict]} {
+            if {$verdict eq "VIOLATED" || $slack < $slack_limit} {
                 incr violated
                 lappend paths $current
             }
@@ -109,24 +111,52 @@ proc eco_weak_drivers {report_file load_limit} {
             continue
         }
         if {$in_data == 1} {
-            lappend current [list $inst $pin $master $cap]
+            lappend current [list $inst $pin $master [expr {$cap * $cap_scale}] $slew]
         }
     }
     set weak [dict create]
     foreach path $paths {
         foreach stage $path {
-            lassign $stage inst pin master cap
-            if {[string match *_1 $master] && $cap > $load_limit} {
+            lassign $stage inst pin master cap slew
+            if {([string match *_1 $master] && $cap > $load_limit)
+                    || ($slew > $slew_limit && ![string match *buf_8 $master]
+                        && ![string match *buf_16 $master] && ![string match *dlygate* $master])} {
                 dict set weak $inst [list $pin $master $cap]
             }
         }
     }
-    puts "eco: $violated violated paths read, [dict size $weak] weak drivers over $load_limit fF"
+    puts "eco: $violated paths under $slack_limit ns read in [file tail $report_file], [dict size $weak] weak drivers\
+(smallest drive over $load_limit fF, or slew over $slew_limit ns)"
     return [list $violated $weak]
 }
 lassign [eco_weak_drivers $report_file $load_limit] violated weak
 if {$violated > 0 && [dict size $weak] == 0} {
     error "eco: no weak driver over $load_limit fF on the violated paths"
+}
+
+# Sign-off's report lists five paths a group, and the stages behind them
+# come to light only after a round: run P20's ECO top mended the five
+# listed paths from -1.607 ns, and then missed by 0.089 ns on the next ones
+# of the same endpoints, behind a sg13g2_nor4_1 at 0.96 ns of slew (34.7 fF)
+# and a sg13g2_nand4_1 at 0.76 ns (39.8 fF). Where VVP_ECO_OWN_SETUP_MARGIN
+# is set, every endpoint's worst path under it in the stage's own timing
+# (the flow's extraction) is read too, and a driver on those paths whose
+# output slew exceeds 0.5 ns counts as weak as well, whatever its drive,
+# unless it is already a size 8 or 16 buffer or a delay cell.
+if {[info exists ::env(VVP_ECO_OWN_SETUP_MARGIN)] && $::env(VVP_ECO_OWN_SETUP_MARGIN) ne ""} {
+    set own_setup_margin $::env(VVP_ECO_OWN_SETUP_MARGIN)
+    set own_report $::env(RESULTS_DIR)/eco_own_setup.rpt
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $own_setup_margin -fields {slew cap fanout} -digits 4 > $own_report
+    lassign [eco_weak_drivers $own_report $load_limit $own_setup_margin 0.5 1000.0] own_paths own_weak
+    set own_added 0
+    dict for {name entry} $own_weak {
+        if {![dict exists $weak $name]} {
+            dict set weak $name $entry
+            incr own_added
+        }
+    }
+    puts "eco: $own_paths paths under $own_setup_margin ns in the stage's own timing, $own_added weak drivers more"
 }
 
 # Outputs over their capacitance limit: lines of the form

@@ -334,12 +334,18 @@ TOP_ECO_HOLD_REPORTS = $(VVP_ROOT)/$(TOP_PRECHECK)/timing/func/fast_1p32V_m40C/h
 # timing, on the flow's extraction, read run P18's worst top endpoint
 # 0.040 ns below sign-off's figure
 TOP_ECO_HOLD_MARGIN  = 0.04
+# Setup slack on the flow's extraction under which the ECO stage reads a
+# path of its own timing for weak drivers (eco.tcl). The flow's extraction
+# read run P20's worst top path at -0.871 ns, where sign-off read
+# -1.607 ns: on that top, 178 endpoints' paths under 0.8 ns gave 45 weak
+# drivers more than sign-off's report (11).
+TOP_ECO_OWN_SETUP_MARGIN = 0.8
 TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORFS_CORES) FLOW_VARIANT=eco \
                DESIGN_CONFIG=$(VVP_ROOT)/flow/vvp/config.mk WORK_HOME=$(FLOW_BUILD)/vvp \
                LANE_VARIANT=$(LANE_ABSTRACT_VARIANT) \
                VVP_ECO_SETUP_REPORT=$(TOP_ECO_SETUP_REPORT) VVP_ECO_CAP_REPORT=$(TOP_ECO_CAP_REPORT) \
                VVP_ECO_SLEW_REPORT=$(TOP_ECO_SLEW_REPORT) VVP_ECO_HOLD_REPORTS='$(TOP_ECO_HOLD_REPORTS)' \
-               VVP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+               VVP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) VVP_ECO_OWN_SETUP_MARGIN=$(TOP_ECO_OWN_SETUP_MARGIN)
 TOP_ECO_REPORTS = $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) $(TOP_ECO_HOLD_REPORTS)
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
@@ -348,7 +354,8 @@ top-eco: $(FLOW_STAMP)/top-eco.done
 
 $(FLOW_STAMP)/top-eco.inputs: FORCE
 	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done
-	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_REPORTS))
+	@echo "hold $(TOP_ECO_HOLD_MARGIN) own setup $(TOP_ECO_OWN_SETUP_MARGIN)" > $@.margins
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_REPORTS) $@.margins)
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(FLOW_STAMP)/top-eco.inputs
 	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done

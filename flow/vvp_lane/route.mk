@@ -30,9 +30,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_buffer sg13g2_buf_4
 
 # Clock wires as the routed lane reads them. The top's values (1.0 ohm and
-# 0.17 fF per um) read run P20's routed lane 0.080 ns rms off its extracted
+# 0.17 fF per um) read run P20's routed lane 0.081 ns rms off its extracted
 # slow-corner arrivals (0.301 ns between the extremes); 0.5 ohm and
-# 0.135 fF per um read it 0.024 ns rms off, within -0.045 to +0.067 ns for
+# 0.135 fF per um read it 0.024 ns rms off, within -0.044 to +0.067 ns for
 # 98% of the registers (the fit is in the specification, Section Clock Tree).
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_wire.tcl
 export VVP_CLOCK_WIRE_RC = 0.5e-3 1.35e-4
