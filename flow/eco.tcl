@@ -130,9 +130,6 @@ proc eco_weak_drivers {report_file load_limit {slack_limit 0.0} {slew_limit 1e9}
     return [list $violated $weak]
 }
 lassign [eco_weak_drivers $report_file $load_limit] violated weak
-if {$violated > 0 && [dict size $weak] == 0} {
-    error "eco: no weak driver over $load_limit fF on the violated paths"
-}
 
 # Sign-off's report lists five paths a group, and the stages behind them
 # come to light only after a round: run P20's ECO top mended the five
@@ -329,6 +326,92 @@ if {[info exists ::env(VVP_ECO_OWN_HOLD_MARGIN)] && $::env(VVP_ECO_OWN_HOLD_MARG
         }
     }
     puts "eco: $own_read endpoints under $own_margin ns in the stage's own hold timing, $own_added not in sign-off's reports"
+}
+
+# ----------------------------------------------------------------------------
+# Hold delay cells on the violated setup paths
+# ----------------------------------------------------------------------------
+
+# Hold repair can leave a setup path with little room: run P21's routed
+# partition missed setup by 0.135 ns at five input ports (in_geometry[22]
+# to input_geometry[22]), behind two sg13g2_dlygate4sd3_1 of about 0.89 ns
+# each at the slow corner, put there for the input registers' extra hold
+# uncertainty of the flow (0.2 ns), which sign-off does not have. A
+# sg13g2_dlygate4sd3_1 on a violated path becomes a sg13g2_dlygate4sd1_1
+# (0.38 ns faster at the slow corner, 0.17 ns at the fast corner, with the
+# Liberty tables at light load; the cell is narrower, so it stays in
+# place), where the worst hold path through it in the stage's own timing
+# keeps the hold margin after 0.2 ns less delay. A path takes as many as it
+# needs to gain its miss plus 0.1 ns, each checked against what the ones
+# before it took.
+proc eco_delay_cells_on_paths {report_file} {
+    set handle [open $report_file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set paths {}
+    set current {}
+    set in_data 0
+    foreach line $lines {
+        if {[regexp {^Startpoint: } $line]} {
+            set current {}
+            set in_data 1
+            continue
+        }
+        if {[regexp {data arrival time} $line]} {
+            set in_data 0
+            continue
+        }
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack verdict]} {
+            if {$verdict eq "VIOLATED"} {
+                lappend paths [list $slack $current]
+            }
+            continue
+        }
+        if {$in_data && [regexp {\s[\^v]\s+(\S+)/X\s+\((sg13g2_dlygate4sd3_1)\)\s*$} $line -> inst master]} {
+            lappend current $inst
+        }
+    }
+    return $paths
+}
+set shrink_loss 0.2
+set shrink_gain [expr {0.9 * 0.38}]
+set shrinks {}
+set shrink_taken [dict create]
+foreach path [eco_delay_cells_on_paths $::env(VVP_ECO_SETUP_REPORT)] {
+    lassign $path slack cells
+    set need [expr {0.1 - $slack}]
+    set lost 0.0
+    foreach name $cells {
+        if {$need <= 0} {
+            break
+        }
+        if {[dict exists $shrink_taken $name]} {
+            set need [expr {$need - $shrink_gain}]
+            set lost [expr {$lost + $shrink_loss}]
+            continue
+        }
+        set pin [get_pins -quiet $name/X]
+        if {[llength $pin] != 1} {
+            error "eco: delay cell $name of the setup report not found"
+        }
+        set hold 1e9
+        foreach hold_path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+            set hold [expr {min($hold, [get_property $hold_path slack])}]
+        }
+        if {$hold - $lost - $shrink_loss < $hold_margin} {
+            puts [format "eco: delay cell %s left: hold %.3f ns through it" $name $hold]
+            continue
+        }
+        dict set shrink_taken $name 1
+        lappend shrinks $name
+        set need [expr {$need - $shrink_gain}]
+        set lost [expr {$lost + $shrink_loss}]
+        puts [format "eco: delay cell %s on a path at %.4f ns becomes sg13g2_dlygate4sd1_1 (hold %.3f ns through it)" \
+            $name $slack $hold]
+    }
+}
+if {$violated > 0 && [dict size $weak] == 0 && ![llength $shrinks]} {
+    error "eco: no weak driver over $load_limit fF and no delay cell to shrink on the violated paths"
 }
 
 # The delay cell adds about 0.4 ns at the slow corner: an endpoint keeps
@@ -653,7 +736,8 @@ if {$top_level} {
     }
 }
 
-if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]} {
+if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]
+        && ![llength $shrinks]} {
     error "eco: no violated path, no pin over its limit, no hold endpoint under the margin and no late register"
 }
 if {[info exists ::env(VVP_ECO_DRY_RUN)] && $::env(VVP_ECO_DRY_RUN)} {
@@ -717,6 +801,22 @@ dict for {name entry} $weak {
     puts [format "eco: %s/%s (%s, %.1f fF, %d loads) now drives eco_drive_%d" \
         $name $pin $master $cap [llength $loads] $added]
 }
+
+set shrink_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+foreach name $shrinks {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: delay cell $name not found"
+    }
+    $inst swapMaster $shrink_master
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [llength $shrinks] delay cells shrunk"
 
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set held 0
