@@ -15,9 +15,10 @@
 # placement's repair left on an old shift net and that then drives nothing
 # is removed.
 #
-# Failure seen once on a bad input: with the link of one chain's fifth
-# flip-flop cut (its scan data pin left unconnected), the walk stopped with
-# "scan_leaf_order: chain 3 ends after 4 of 229 flip-flops".
+# Seen to stop once on a bad input: with the chain report's names read as a
+# Tcl list, which drops their escapes, the first flip-flop's successor was
+# not found and the walk stopped with "scan_leaf_order: chain 0 ends after
+# 1 of 258 flip-flops".
 
 namespace eval scan_leaf_order {}
 
