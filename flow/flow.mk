@@ -73,7 +73,8 @@ LANE_ROUTE_INPUTS = $(FLOW_STAMP)/lane-place.inputs \
                     $(VVP_ROOT)/flow/vvp_lane/post_cts.tcl \
                     $(VVP_ROOT)/flow/post_global_route.tcl \
                     $(VVP_ROOT)/flow/clock_wire.tcl \
-                    $(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
+                    $(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl \
+                    $(VVP_ROOT)/flow/vvp_lane/scan_leaf_order.tcl
 # The top starts from the placed partition's views while the partition is
 # routed (LANE_ABSTRACT_STAGE=place), and is signed off on the routed one's.
 LANE_ABSTRACT_STAGE ?= final
