@@ -506,7 +506,14 @@ Bits                        Flip-flops                   Clock domain
 
 Inside a partition its chains are ``scan_in[6:0]`` for ``core_clk`` and
 ``scan_in[7]`` for ``ring_clk``. The flow stitches the chains, so the RTL
-ties ``scan_out`` to zero. The behaviour of the resets and the PLL in test
+ties ``scan_out`` to zero. It stitches them by location after placement,
+and once the partition's clock tree is built it orders each chain's
+flip-flops between its first and its last leaf by leaf, so that a shift
+path mostly joins two flip-flops on one leaf buffer and sees no skew
+between leaves. The chains keep their flip-flops, their ends and their
+lengths. On run P20's placed partition this took the links between
+leaves from 1,449 to 495 and the hold delay cells at global route from
+1,595 to 1,221. The behaviour of the resets and the PLL in test
 mode is specified in the interface specification, Section 9.3.
 
 10. Size
