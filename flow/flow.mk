@@ -100,7 +100,8 @@ TOP_PLACE_INPUTS = $(FLOW_STAMP)/top-floorplan.inputs \
                    $(VVP_ROOT)/flow/share_ties.tcl \
                    $(VVP_ROOT)/flow/vvp/global_place_pre.tcl \
                    $(VVP_ROOT)/flow/vvp/global_place_post.tcl \
-                   $(VVP_ROOT)/flow/vvp/global_place_stitch.tcl
+                   $(VVP_ROOT)/flow/vvp/global_place_stitch.tcl \
+                   $(VVP_ROOT)/flow/vvp/pocket_pullback.tcl
 TOP_ROUTE_INPUTS = $(FLOW_STAMP)/top-place.inputs \
                    $(VVP_ROOT)/flow/post_cts.tcl \
                    $(VVP_ROOT)/flow/vvp/pre_cts.tcl \
