@@ -395,6 +395,50 @@ figures of the routed lane are sign-off's, at every corner.
      - not run
      - 8,188,859 um2
      - 29,844 at global route
+   * - P21
+     - ``vvp_lane``
+     - start of a clean make signoff with the partition's fitted clock
+       wires, stopped after the partition's timing alone: setup missed at
+       five input ports behind hold delay cells
+     - -0.135 (sign-off timing, slow)
+     - -0.422
+     - +0.078 (sign-off timing, fast)
+     - 0
+     - not run
+     - 1,624,948 um2
+     - 12,722 (counted from the routed database)
+   * - P23
+     - ``vvp_lane``
+     - clean make signoff with the chains ordered leaf by leaf, full
+       sign-off: PASS (28 checks); release bar PASS (30 checks)
+     - +0.189 (sign-off, slow)
+     - 0
+     - +0.111 (sign-off, fast)
+     - 0
+     - 0
+     - 1,624,948 um2, 52.56%
+     - 12,343
+   * - P23
+     - ``vvp``
+     - the same clean run, global route not converged (stopped)
+     - not read
+     - not read
+     - not read
+     - 42,387 after 25 extra iterations
+     - not run
+     - 8,188,859 um2
+     - not read
+   * - PP1
+     - ``vvp``
+     - trial from P23's floorplan with the pocket step: placement, clock
+       tree and global route on a copy
+     - +0.327 at global route (flow's estimate, after repair)
+     - 0
+     - +0.100 at global route (flow's estimate, after repair)
+     - 0
+     - not run
+     - 8,188,859 um2
+     - not read
 
 2. Records
 ==========
@@ -419,3 +463,6 @@ figures of the routed lane are sign-off's, at every corner.
   buffers by cause
 * P20: the power and area recovery; the lane fails sign-off at two hold
   endpoints, which the new lane ECO stage mends
+* P23 (with starts P21 and P22 and trial PP1): the partition signed off
+  with fitted clock wires and chains ordered leaf by leaf; the top's global
+  route did not converge, and the pocket step that mends it
