@@ -19,19 +19,27 @@ Main carries the power and area recovery that is to become release 1.3
 and is not signed off yet: shared tie cells, clock trees built from sized
 buffers, clock gates on the pipeline stages that hold for most cycles, the
 input FIFOs' banked write data, the smaller lane and die outlines, scan
-chains balanced within each clock, ordered link pins, the ECO stage's
-route fix and an ECO stage for the routed lane. Its first clean run, P20
-(record in [runs/](runs/p20_recovery.rst)), gave a lane of 12,773 placed
-cells at 10.36 mW (14,077 and 12.71 mW in release 1.2) and a die of
-8,188,859 um2, but the lane failed sign-off's hold by 0.007 ns at two scan
-shift endpoints, which the new lane ECO stage mends on P20's routed lane.
-The chip's power in run P20 is 58.4 mW at the testbench workload, against
-84.6 mW in release 1.2 and the recovery's target of 72 mW. Open on main,
-each with a row in `signoff/pending`: that hold miss until a full run
-includes the lane ECO stage, the top's setup (-0.089 ns after its ECO
-stage at three input-FIFO head registers), the lane's routed clock skew
-(0.391 ns against 0.3), one routed shape in the PLL halo, flat hold across
-the levels, and the placed cells against 76,000 (81,012 in run P20).
+chains balanced within each clock and, in the partition, ordered leaf by
+leaf after its clock tree, ordered link pins, the partition's clock wires
+estimated with values fitted to its routed arrivals, ECO stages at both
+levels, and a placement step that keeps the top's repair buffers out of the
+pockets beside the south partitions. In its latest clean run, P23 (record
+in [runs/](runs/p23_recovery.rst)), the partition `vvp_lane` is **SIGNOFF
+PASS** (28 checks; its release bar passes with 30, lock and record among
+them): 12,343 placed cells (14,077 in release 1.2), 10.23 mW (12.71),
+setup +0.189 ns, hold +0.111 ns, clock skew 0.245 ns. The top's global
+route in that run did not converge, since global placement had left 1,245
+cells, mostly its repair buffers, in the west pocket; the pocket step added since routed the
+top globally with no overflow in a trial from the same floorplan, but no
+top has been routed on main since run P20. Run P20's figures stand for the
+top until then: chip power 58.4 mW at the testbench workload (target 72,
+met; release 1.2: 84.6) and a die of 8,188,859 um2 (target 8,200,000,
+met). The placed cells stand at 79,292 on the best figures against the
+target of 76,000, after three attempts, limited mostly by the PDK's fanout
+limit of 8 on `scan_en`. Open on main, each with a row in
+`signoff/pending`: the placed cells, and the clock-tree, PLL-halo and flat
+hold checks until a routed top passes them. Run P24, a clean run of the
+same flow, was started after the record and is not in it.
 
 Run P19 ran `make signoff` from an empty build folder with the thread
 counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
@@ -54,9 +62,14 @@ hand. Record in [runs/](runs/runs.rst), Run P19.
 * The hand-off views (30) were built from the signed-off databases and
   read back at three corners.
 
-**RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
-landed since, with its reason: the ring node now sees the core reset on
-`ring_clk` edges only (design review finding R2-7).
+**RTL freeze.** The RTL was frozen at commit `1e93eb7`. Changes since, each
+with its reason: the ring node now sees the core reset on `ring_clk` edges
+only (design review finding R2-7); and for the power recovery, clock gates
+on the partition's amplitude and pixel stages and on the distributor's and
+merger's stages, and the input FIFOs' banked write data, each citing
+release 1.2's power report. The locked testbench passes on them unchanged
+(the partition in run P23's sign-off bench, the top in the CI run of commit
+`7dfc6e4`, whose RTL is that of main).
 
 ## Targets
 
@@ -148,7 +161,7 @@ split open and the closure of one `make signoff` not reached. Release 1.0
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks, `flow/flow.mk` |
 | `views/pll/` | the PLL's LEF and Liberty |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `scripts/` | floorplan check, landing checks and the own checks above |
+| `scripts/` | floorplan check, landing checks, the own checks above, and the run records' analysis scripts (power and area by kind, hold buffers by cause, clock-wire fit, buffer trees, cell count) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
