@@ -292,9 +292,14 @@ on each side and a routing channel of 26 to 29 um on each side. The PLL is
 180 by 140 um, and the halo is a placement blockage and a Metal1 to Metal5 routing blockage.
 The PLL's signal pins are on TopMetal1, so the top reaches them over the halo.
 
-The input FIFOs sit at the west end of the spine and in the west pocket of the
-south row, the geometry table and the distributor beside the four pin corners
-at the centre, the merger at the centre and the output FIFO at the east end.
+The input FIFOs sit at the west end of the spine, the geometry table and the
+distributor beside the four pin corners at the centre, the merger at the
+centre and the output FIFO at the east end. The pockets of the south row
+keep only the cells that serve their ports: after global placement, a cell
+there whose other pins lie mostly outside the pocket moves to their mean,
+inside the spine, since its nets would otherwise reach the spine across a
+partition, where the top has no horizontal track (start P23 of run P23
+left 1,245 cells in the west pocket and did not route globally).
 Only the four FIFO outputs, about 30 bits each, cross the west half of the
 spine. The 84-bit lane buses run only from the distributor to the pin
 corners. The pin sides of the block are given in the integration notes,
