@@ -298,8 +298,8 @@ centre and the output FIFO at the east end. The pockets of the south row
 keep only the cells that serve their ports: after global placement, a cell
 there whose other pins lie mostly outside the pocket moves to their mean,
 inside the spine, since its nets would otherwise reach the spine across a
-partition, where the top has no horizontal track (start P23 of run P23
-left 1,245 cells in the west pocket and did not route globally).
+partition, where the top has no horizontal track (run P23
+left 1,245 cells in the west pocket, and its global route did not converge).
 Only the four FIFO outputs, about 30 bits each, cross the west half of the
 spine. The 84-bit lane buses run only from the distributor to the pin
 corners. The pin sides of the block are given in the integration notes,
