@@ -160,7 +160,10 @@ the halo still fails it.
 
 The partition's timing alone met every margin of its ECO stage (setup
 +0.189 ns, hold +0.111 ns), so the stage did not run and the base variant
-is the one signed off.
+is the one signed off. Its release bar, started beside ``make signoff``
+before that run had written the record, failed on the record alone (the
+committed figures were release 1.2's); started again once the record was
+written, it passed with 30 checks.
 
 3.2 Cells, power and hold buffers
 ---------------------------------
@@ -313,7 +316,11 @@ signed-off design.
 
 Run P24, a clean ``make signoff`` of commit ``13af423`` with the pocket
 step, was started at 20:47 and had not finished when this record was
-written; none of its figures is in this record.
+written. Its partition's DEF and netlist are identical to run P23's
+(same checksums); its ``make signoff`` passed the partition with 29
+checks, the lock compared, and the partition's release bar passed with
+30. Its top routed globally with no overflow, as trial PP1 did. No other
+figure of run P24 is in this record.
 
 Open for the next run:
 

@@ -39,7 +39,9 @@ target of 76,000, after three attempts, limited mostly by the PDK's fanout
 limit of 8 on `scan_en`. Open on main, each with a row in
 `signoff/pending`: the placed cells, and the clock-tree, PLL-halo and flat
 hold checks until a routed top passes them. Run P24, a clean run of the
-same flow, was started after the record and is not in it.
+same flow, was started after the record: its partition is identical to
+run P23's and signed off again, its top routed globally with no overflow,
+and the rest had not finished when this was written.
 
 Run P19 ran `make signoff` from an empty build folder with the thread
 counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
