@@ -291,9 +291,22 @@ $(FLOW_STAMP)/top-grt.done: $(FLOW_STAMP)/top-cts.done
 	$(TOP_ORFS) do-grt
 	touch $@
 
-$(FLOW_STAMP)/top-route.done: $(FLOW_STAMP)/top-grt.done
+# The top's detailed route ends after TOP_ROUTE_END_ITER iterations, and
+# route_repair.tcl draws the nets of what is left again (run P24 kept four
+# violations at one spot from the 14th iteration to the 43rd, five minutes
+# an iteration). Its own input stamp, so that a change here reruns only the
+# detailed route.
+TOP_ROUTE_END_ITER = 16
+TOP_DROUTE_INPUTS  = $(FLOW_STAMP)/top-route.inputs $(VVP_ROOT)/flow/route_repair.tcl
+$(FLOW_STAMP)/top-droute.inputs: $(FLOW_STAMP)/top-route.inputs FORCE
+	@echo "end iteration $(TOP_ROUTE_END_ITER)" > $@.settings
+	$(call update_stamp,$@,$(TOP_DROUTE_INPUTS) $@.settings)
+
+$(FLOW_STAMP)/top-route.done: $(FLOW_STAMP)/top-grt.done $(FLOW_STAMP)/top-droute.inputs
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITER) \
+	    VVP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) POST_DETAIL_ROUTE_TCL=$(VVP_ROOT)/flow/route_repair.tcl
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 TOP_GDS_ALLOW_EMPTY = vvp_pll|RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
