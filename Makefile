@@ -124,8 +124,9 @@ signoff-top:
 
 # The routed top's timing alone (sign-off's timing group, on the base
 # variant), then the ECO stage where the slow-corner setup report shows a
-# violated path, the capacitance or slew report a pin over its limit, or
-# a fast-corner hold report an endpoint under the ECO stage's hold margin.
+# violated path, the capacitance or slew report a pin over its limit, a
+# fast-corner hold report an endpoint under the ECO stage's hold margin,
+# or the flow's detailed route left violations (5_route_drc.rpt).
 # The ECO stage also moves late top registers back into the partitions'
 # window, but only when one of those starts it. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
@@ -142,9 +143,11 @@ top-variant:
 	@test -s $(TOP_ECO_CAP_REPORT) || { echo "top-variant: no slow-corner capacitance report in $(TOP_PRECHECK)"; exit 1; }
 	@test -s $(TOP_ECO_SLEW_REPORT) || { echo "top-variant: no slow-corner slew report in $(TOP_PRECHECK)"; exit 1; }
 	@for report in $(TOP_ECO_HOLD_REPORTS); do test -s $$report || { echo "top-variant: no fast-corner hold report $$report"; exit 1; }; done
+	@test -f $(TOP_ROUTE_DRC_REPORT) || { echo "top-variant: no route violation report $(TOP_ROUTE_DRC_REPORT)"; exit 1; }
 	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) || \
+	    grep -q '^violation type:' $(TOP_ROUTE_DRC_REPORT) || \
 	    awk '/slack \((MET|VIOLATED)\)/ && $$1 < $(TOP_ECO_HOLD_MARGIN) {found = 1} END {exit !found}' $(TOP_ECO_HOLD_REPORTS); then \
-	    echo "top-variant: setup, capacitance or slew violated at the slow corner, or hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner: ECO stage"; \
+	    echo "top-variant: setup, capacitance or slew violated at the slow corner, hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner, or route violations left: ECO stage"; \
 	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
 	    else echo "top-variant: ECO stage failed, the top stays at base"; \
 	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \

@@ -736,9 +736,84 @@ if {$top_level} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Route violations that the flow's detailed route left
+# ----------------------------------------------------------------------------
+
+# The flow's last violation report of the base variant (route_repair.tcl
+# writes it after its own rounds). Run P24's top kept two shorts and two
+# spacing violations on Metal2 inside one sg13g2_a21oi_1, where a leaf delay
+# net of the core clock ran between the access vias of two of its pins,
+# through 16 iterations and three rounds of drawing the nets again on the
+# same placement. A standard cell that covers a violation and has a pin on
+# one of its nets moves two rows away, where legalisation puts it on the
+# nearest free sites; its nets, the violation's nets and the nets of every
+# cell within 2 um of the violation are drawn again. Clock tree cells stay.
+set route_report [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt
+if {![file exists $route_report]} {
+    error "eco: the flow's route violation report $route_report is missing"
+}
+source $::env(VVP_ROOT)/flow/route_repair_read.tcl
+set route_violations [route_repair_read $route_report]
+set route_moves [dict create]
+set route_nets [dict create]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach violation $route_violations {
+    lassign $violation type names box layer
+    set violation_nets {}
+    foreach name $names {
+        set net [route_repair_find_net $block $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of a route violation not found"
+        }
+        lappend violation_nets $net
+        dict set route_nets [$net getName] $net
+    }
+    lassign $box bx0 by0 bx1 by1
+    set x0 [expr {round(($bx0 - 2) * $dbu)}]
+    set y0 [expr {round(($by0 - 2) * $dbu)}]
+    set x1 [expr {round(($bx1 + 2) * $dbu)}]
+    set y1 [expr {round(($by1 + 2) * $dbu)}]
+    set cx0 [expr {round($bx0 * $dbu)}]
+    set cy0 [expr {round($by0 * $dbu)}]
+    set cx1 [expr {round($bx1 * $dbu)}]
+    set cy1 [expr {round($by1 * $dbu)}]
+    foreach inst [$block getInsts] {
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] < $x0 || [$ibox xMin] > $x1 || [$ibox yMax] < $y0 || [$ibox yMin] > $y1} {
+            continue
+        }
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set on_violation 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set route_nets [$net getName] $net
+            if {$net in $violation_nets} {
+                set on_violation 1
+            }
+        }
+        set covers [expr {[$ibox xMin] <= $cx1 && [$ibox xMax] >= $cx0 && [$ibox yMin] <= $cy1 && [$ibox yMax] >= $cy0}]
+        set clock_cell [regexp {^(clkbuf|clkload|core_clk|bf_clk|lane_clock|ring_clk|delaybuf|clock_balance)} [$inst getName]]
+        if {$covers && $on_violation && !$clock_cell} {
+            dict set route_moves [$inst getName] $inst
+        }
+    }
+    puts "eco: route violation $type on $layer at $box, nets $names"
+}
+if {[llength $route_violations] && ![dict size $route_moves]} {
+    error "eco: [llength $route_violations] route violations left by the flow, and no cell to move at them"
+}
+puts "eco: [llength $route_violations] route violations left by the flow, cells to move: [dict keys $route_moves]"
+
 if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]
-        && ![llength $shrinks]} {
-    error "eco: no violated path, no pin over its limit, no hold endpoint under the margin and no late register"
+        && ![llength $shrinks] && ![llength $route_violations]} {
+    error "eco: no violated path, no pin over its limit, no hold endpoint under the margin, no late register and no route violation"
 }
 if {[info exists ::env(VVP_ECO_DRY_RUN)] && $::env(VVP_ECO_DRY_RUN)} {
     puts "eco: dry run, no edit made and nothing written"
@@ -866,10 +941,46 @@ foreach move $sram_moves {
     dict set touched [$net getName] $net
 }
 puts "eco: $held hold delay cells, $removed floor delay stages removed, [llength $sram_moves] SRAM clock pins moved up"
+
+# Cells at route violations: two rows up, or down where the core ends. A
+# locked stand-in of the same master holds the old sites through
+# legalisation, which would otherwise put the cell back on them (trial on
+# run P20's top), and is removed after it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set stand_ins {}
+dict for {name inst} $route_moves {
+    lassign [$inst getLocation] x y
+    set stand_in [odb::dbInst_create $block [$inst getMaster] eco_stand_in_[llength $stand_ins]]
+    $stand_in setOrient [$inst getOrient]
+    $stand_in setLocation $x $y
+    $stand_in setPlacementStatus LOCKED
+    lappend stand_ins $stand_in
+    set new_y [expr {$y + 2 * $row_height}]
+    if {$new_y + [[$inst getMaster] getHeight] > [$core yMax]} {
+        set new_y [expr {$y - 2 * $row_height}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $new_y
+    set index [lsearch -exact $locked $name]
+    if {$index >= 0} {
+        set locked [lreplace $locked $index $index]
+    }
+}
+dict for {name net} $route_nets {
+    dict set touched $name $net
+}
 global_connect
 
 detailed_placement
+foreach stand_in $stand_ins {
+    odb::dbInst_destroy $stand_in
+}
 check_placement -verbose
+dict for {name inst} $route_moves {
+    lassign [$inst getLocation] x y
+    puts [format "eco: %s moved from a route violation to (%.2f, %.2f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {

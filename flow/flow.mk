@@ -362,6 +362,8 @@ TOP_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ORF
                VVP_ECO_SLEW_REPORT=$(TOP_ECO_SLEW_REPORT) VVP_ECO_HOLD_REPORTS='$(TOP_ECO_HOLD_REPORTS)' \
                VVP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) VVP_ECO_OWN_SETUP_MARGIN=$(TOP_ECO_OWN_SETUP_MARGIN)
 TOP_ECO_REPORTS = $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) $(TOP_ECO_HOLD_REPORTS)
+# The violations that the top's detailed route left (route_repair.tcl)
+TOP_ROUTE_DRC_REPORT = $(FLOW_BUILD)/vvp/reports/ihp-sg13g2/vvp/base/5_route_drc.rpt
 TOP_ECO_RESULTS = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/eco
 
 .PHONY: top-eco
@@ -370,7 +372,8 @@ top-eco: $(FLOW_STAMP)/top-eco.done
 $(FLOW_STAMP)/top-eco.inputs: FORCE
 	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done
 	@echo "hold $(TOP_ECO_HOLD_MARGIN) own setup $(TOP_ECO_OWN_SETUP_MARGIN)" > $@.margins
-	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(TOP_ECO_REPORTS) $@.margins)
+	test -f $(TOP_ROUTE_DRC_REPORT)
+	$(call update_stamp,$@,$(VVP_ROOT)/flow/eco.tcl $(VVP_ROOT)/flow/route_repair_read.tcl $(TOP_ECO_REPORTS) $(TOP_ROUTE_DRC_REPORT) $@.margins)
 
 $(FLOW_STAMP)/top-eco.done: $(FLOW_STAMP)/top-final.done $(FLOW_STAMP)/top-eco.inputs
 	for report in $(TOP_ECO_REPORTS); do test -s $$report || exit 1; done
