@@ -126,7 +126,8 @@ signoff-top:
 # variant), then the ECO stage where the slow-corner setup report shows a
 # violated path, the capacitance or slew report a pin over its limit, a
 # fast-corner hold report an endpoint under the ECO stage's hold margin,
-# or the flow's detailed route left violations (5_route_drc.rpt).
+# sign-off's clocks check a clock pin over the clock slew limit, or the
+# flow's detailed route left violations (5_route_drc.rpt).
 # The ECO stage also moves late top registers back into the partitions'
 # window, but only when one of those starts it. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
@@ -146,8 +147,9 @@ top-variant:
 	@test -f $(TOP_ROUTE_DRC_REPORT) || { echo "top-variant: no route violation report $(TOP_ROUTE_DRC_REPORT)"; exit 1; }
 	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) || \
 	    grep -q '^violation type:' $(TOP_ROUTE_DRC_REPORT) || \
+	    grep -A1 '"status": "fail"' $(TOP_ECO_CLOCK_REPORT) | grep -q '"text": "[0-9.]* ps (at most' || \
 	    awk '/slack \((MET|VIOLATED)\)/ && $$1 < $(TOP_ECO_HOLD_MARGIN) {found = 1} END {exit !found}' $(TOP_ECO_HOLD_REPORTS); then \
-	    echo "top-variant: setup, capacitance or slew violated at the slow corner, hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner, or route violations left: ECO stage"; \
+	    echo "top-variant: setup, capacitance or slew violated at the slow corner, hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner, a clock pin over the clock slew limit, or route violations left: ECO stage"; \
 	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
 	    else echo "top-variant: ECO stage failed, the top stays at base"; \
 	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \

@@ -156,6 +156,21 @@ if {[info exists ::env(VVP_ECO_OWN_SETUP_MARGIN)] && $::env(VVP_ECO_OWN_SETUP_MA
     puts "eco: $own_paths paths under $own_setup_margin ns in the stage's own timing, $own_added weak drivers more"
 }
 
+# Sign-off's reports print names without the database's escapes
+# (u_in_fifo0.head_law[4]$_DFFE_PP_ against head_law\[4\] in the database,
+# run P24's capacitance report): an instance is looked up as written, then
+# with its brackets escaped, then with its escapes removed.
+proc eco_find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    return $inst
+}
+
 # Outputs over their capacitance limit: lines of the form
 # 'INSTANCE/PIN  LIMIT  CAP  SLACK (VIOLATED)'
 proc eco_capacitance_drivers {report_file} {
@@ -177,7 +192,7 @@ proc eco_capacitance_drivers {report_file} {
         if {$verdict ne "VIOLATED"} {
             continue
         }
-        set db_inst [$block findInst $inst]
+        set db_inst [eco_find_inst $block $inst]
         if {$db_inst eq "NULL"} {
             error "eco: instance $inst of $report_file not found"
         }
@@ -737,6 +752,42 @@ if {$top_level} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pins over the clock slew limit
+# ----------------------------------------------------------------------------
+
+# Sign-off's clocks check (report.json of the timing run, VVP_ECO_CLOCK_REPORT)
+# names the worst clock pin over its slew limit at each mode and corner. Run
+# P24's top read 154.29 ps against 150 at seven flip-flops of one input-FIFO
+# bank, all on one net behind a sg13g2_buf_4 of the bank gate's subtree. The
+# buffer that drives such a pin's net takes the next drive (buf_4 to buf_8,
+# buf_8 to buf_16); a pin behind any other driver stops the stage.
+set clock_upsizes [dict create]
+if {[info exists ::env(VVP_ECO_CLOCK_REPORT)] && $::env(VVP_ECO_CLOCK_REPORT) ne ""} {
+    set handle [open $::env(VVP_ECO_CLOCK_REPORT)]
+    set text [read $handle]
+    close $handle
+    set block [ord::get_db_block]
+    foreach {- pin_name} [regexp -all -inline \
+            {"status": "fail",\s*"text": "[0-9.]+ ps \(at most [0-9.]+\), (\S+);} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            error "eco: clock pin $pin_name of the clock slew report not found"
+        }
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            error "eco: no single driver of clock pin $pin_name"
+        }
+        set driver [get_cells -of_objects $drivers]
+        set master [get_property $driver ref_name]
+        if {![regexp {^sg13g2_buf_(4|8)$} $master -> drive]} {
+            error "eco: clock pin $pin_name over its slew limit behind $master, which the stage does not size"
+        }
+        dict set clock_upsizes [get_full_name $driver] sg13g2_buf_[expr {2 * $drive}]
+        puts "eco: clock pin $pin_name over its slew limit: [get_full_name $driver] from $master to sg13g2_buf_[expr {2 * $drive}]"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Route violations that the flow's detailed route left
 # ----------------------------------------------------------------------------
 
@@ -812,7 +863,7 @@ if {[llength $route_violations] && ![dict size $route_moves]} {
 puts "eco: [llength $route_violations] route violations left by the flow, cells to move: [dict keys $route_moves]"
 
 if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]
-        && ![llength $shrinks] && ![llength $route_violations]} {
+        && ![llength $shrinks] && ![llength $route_violations] && ![dict size $clock_upsizes]} {
     error "eco: no violated path, no pin over its limit, no hold endpoint under the margin, no late register and no route violation"
 }
 if {[info exists ::env(VVP_ECO_DRY_RUN)] && $::env(VVP_ECO_DRY_RUN)} {
@@ -846,7 +897,7 @@ set touched [dict create]
 set added 0
 dict for {name entry} $weak {
     lassign $entry pin master cap
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $block $name]
     if {$inst eq "NULL"} {
         error "eco: instance $name of the report not found"
     }
@@ -879,7 +930,7 @@ dict for {name entry} $weak {
 
 set shrink_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 foreach name $shrinks {
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $block $name]
     if {$inst eq "NULL"} {
         error "eco: delay cell $name not found"
     }
@@ -917,7 +968,7 @@ foreach name $hold_edits {
 # A removed stage's loads join the net on its input
 set removed 0
 foreach name $removals {
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $block $name]
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm X] getNet]
     foreach iterm [$out_net getITerms] {
@@ -941,6 +992,28 @@ foreach move $sram_moves {
     dict set touched [$net getName] $net
 }
 puts "eco: $held hold delay cells, $removed floor delay stages removed, [llength $sram_moves] SRAM clock pins moved up"
+
+# Clock buffers sized up; legalisation moves them where they grow into a
+# neighbour
+dict for {name master_name} $clock_upsizes {
+    set inst [eco_find_inst $block $name]
+    if {$inst eq "NULL"} {
+        error "eco: clock buffer $name not found"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    $inst setPlacementStatus PLACED
+    set index [lsearch -exact $locked [$inst getName]]
+    if {$index >= 0} {
+        set locked [lreplace $locked $index $index]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $clock_upsizes] clock buffers sized up"
 
 # Cells at route violations: two rows up, or down where the core ends. A
 # locked stand-in of the same master holds the old sites through
@@ -982,7 +1055,7 @@ dict for {name inst} $route_moves {
     puts [format "eco: %s moved from a route violation to (%.2f, %.2f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 foreach name $locked {
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $block $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
     }
