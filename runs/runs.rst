@@ -439,6 +439,28 @@ figures of the routed lane are sign-off's, at every corner.
      - not run
      - 8,188,859 um2
      - not read
+   * - P24
+     - ``vvp_lane``
+     - clean make signoff of ``13af423``, the partition identical to P23's:
+       PASS (29 checks); release bar PASS (30 checks)
+     - +0.189 (sign-off, slow)
+     - 0
+     - +0.111 (sign-off, fast)
+     - 0
+     - 0
+     - 1,624,948 um2, 52.56%
+     - 12,343
+   * - P24
+     - ``vvp``
+     - the same run, continued after the session stop at ``6ce80f8`` and
+       ``d1c9e69``: routed (base variant), timed alone by sign-off
+     - -1.347 (sign-off, slow)
+     - -20.28 (47 endpoints)
+     - +0.060 (sign-off, fast)
+     - 0
+     - 4 left by the route (one spot, Metal2)
+     - 8,188,859 um2
+     - not read
 
 2. Records
 ==========
@@ -466,3 +488,5 @@ figures of the routed lane are sign-off's, at every corner.
 * P23 (with starts P21 and P22 and trial PP1): the partition signed off
   with fitted clock wires and chains ordered leaf by leaf; the top's global
   route did not converge, and the pocket step that mends it
+* P24: the top routed after the pocket step; the route stage's and the
+  ECO stage's repairs of what the router and the base top left

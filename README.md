@@ -22,26 +22,28 @@ input FIFOs' banked write data, the smaller lane and die outlines, scan
 chains balanced within each clock and, in the partition, ordered leaf by
 leaf after its clock tree, ordered link pins, the partition's clock wires
 estimated with values fitted to its routed arrivals, ECO stages at both
-levels, and a placement step that keeps the top's repair buffers out of the
-pockets beside the south partitions. In its latest clean run, P23 (record
-in [runs/](runs/p23_recovery.rst)), the partition `vvp_lane` is **SIGNOFF
-PASS** (28 checks; its release bar passes with 30, lock and record among
-them): 12,343 placed cells (14,077 in release 1.2), 10.23 mW (12.71),
-setup +0.189 ns, hold +0.111 ns, clock skew 0.245 ns. The top's global
-route in that run did not converge, since global placement had left 1,245
-cells, mostly its repair buffers, in the west pocket; the pocket step added since routed the
-top globally with no overflow in a trial from the same floorplan, but no
-top has been routed on main since run P20. Run P20's figures stand for the
-top until then: chip power 58.4 mW at the testbench workload (target 72,
-met; release 1.2: 84.6) and a die of 8,188,859 um2 (target 8,200,000,
-met). The placed cells stand at 79,292 on the best figures against the
-target of 76,000, after three attempts, limited mostly by the PDK's fanout
-limit of 8 on `scan_en`. Open on main, each with a row in
-`signoff/pending`: the placed cells, and the clock-tree, PLL-halo and flat
-hold checks until a routed top passes them. Run P24, a clean run of the
-same flow, was started after the record: its partition is identical to
-run P23's and signed off again, its top routed globally with no overflow,
-and the rest had not finished when this was written.
+levels, a placement step that keeps the top's repair buffers out of the
+pockets beside the south partitions, and repairs of what the top's
+detailed route leaves. The partition `vvp_lane` of runs P23 and P24 is
+**SIGNOFF PASS** (29 checks with the lock; its release bar passes with
+30, lock and record among them): 12,343 placed cells (14,077 in release
+1.2), 10.23 mW (12.71), setup +0.189 ns, hold +0.111 ns, clock skew
+0.245 ns (record in [runs/](runs/p23_recovery.rst)). Run P24 routed the
+top after the pocket step (record in [runs/](runs/p24_recovery.rst)); it
+was continued in the same clone after a session stop, at two later
+commits that changed only the top's route and ECO stages, so it is not
+one uninterrupted run. Its routed base top, timed alone by sign-off,
+missed setup by 1.347 ns at the input-FIFO heads (weak drivers on the
+read-select trees), the clock slew limit by 4.3 ps at one FIFO bank, and
+kept four route violations at one cell; the ECO stage, which now also
+mends the last two, was running on it when this was written. Run P20's
+figures stand for the top until a top passes: chip power 58.4 mW at the
+testbench workload (target 72, met; release 1.2: 84.6) and a die of
+8,188,859 um2 (target 8,200,000, met). The placed cells stand at 79,292
+on the best figures against the target of 76,000, after three attempts,
+limited mostly by the PDK's fanout limit of 8 on `scan_en`. Open on main,
+each with a row in `signoff/pending`: the placed cells, and the
+clock-tree, PLL-halo and flat hold checks until a routed top passes them.
 
 Run P19 ran `make signoff` from an empty build folder with the thread
 counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
