@@ -162,7 +162,16 @@ partitions' window allows, so the stage removes floor delay stages too.
 4.3 ECO stage and sign-off
 --------------------------
 
-Not finished when this record was written (Section 6).
+Step 3's ECO stage started at 05:03 and read the same reports as the dry
+run. Its step that takes floor delay stages off the late top registers
+(the registers reach 4.359 ns against 4.118 ns allowed, 0.24 ns late, where
+run P20's were 0.07 ns late) had judged 26 floor chains by 05:12 (three of
+them kept, one with a hold endpoint to mend) and had printed nothing more
+at 05:42, computing on eight threads; the dry run had stopped at the same
+point for over 50 minutes. Each chain's check searches the hold paths
+from all its sinks and, where hold is short, the setup of up to 41 of
+their endpoints. The stage had not finished when this record was
+written.
 
 5. Targets
 ==========
@@ -178,3 +187,20 @@ sign-off figure of the top.
 Run P24 is not a release. Its partition is signed off; its top is routed,
 and the ECO stage and the top's sign-off of step 3 had not finished when
 this record was written. Release 1.2 stays the signed-off design.
+
+Open for the next run:
+
+- The top's clock tree: its registers stand 0.19 ns after the partitions'
+  window at the tree step (4.111 to 4.314 ns against 3.893 to 4.125 ns)
+  and up to 0.24 ns after it routed, so the ECO stage has many floor
+  stages to take off, each checked by timing searches that took it over
+  40 minutes on this top. The floor chains' target in the tree step, not
+  the ECO stage, is where the lateness should be taken out.
+- The input-FIFO read-select trees: chains of ``sg13g2_buf_1`` repair
+  buffers (3.1 ns on the worst path) and an ``sg13g2_a21oi_1`` driving
+  171.6 fF, which the flow's repair left and the ECO stage can only
+  buffer.
+- The route spot at ``_27307_``: mended by the ECO stage's cell move only
+  if the stage finishes.
+- The placed cells: 79,292 on the best figures against 76,000, after three
+  attempts (run P23's record, Section 5).
