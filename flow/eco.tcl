@@ -554,6 +554,25 @@ if {$top_level} {
         }
         return $sinks
     }
+    # Worst hold slack of the paths that registers launch: the slack_min of
+    # their outputs, which only their clock reaches, in ns; 1e9 where no
+    # path is timed. On run P20's top it equals what find_timing_paths -from
+    # them reads (0.0983 and 0.1014 ns at its two chains); the pin's
+    # slack_max is not used for setup, since at the inputs it read 0.185
+    # and -0.074 ns where the paths that end at the registers read 4.785
+    # and 4.776 ns.
+    proc eco_sink_hold {cells} {
+        set hold 1e9
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set slack [get_property $pin slack_min]
+                if {[string is double -strict $slack] && $slack < $hold} {
+                    set hold $slack
+                }
+            }
+        }
+        return $hold
+    }
     proc eco_stage_delay {inst corner} {
         set sta_inst [sta::find_instance [$inst getName]]
         set in [get_pins -of_objects $sta_inst -filter "lib_pin_name == A"]
@@ -637,10 +656,13 @@ if {$top_level} {
         # delay. Hold of the paths that they launch must too, or their
         # endpoints (at most 40, each with 0.8 ns of setup slack) get delay
         # cells with the hold endpoints above.
+        # Hold is read at the sinks' outputs (eco_sink_hold): find_timing_paths
+        # -from the sinks runs a filtered arrival search of the whole top for
+        # each chain, and on run P24's top, with more than 26 chains to
+        # judge, one such search had not ended after 50 minutes
         set setup_paths [find_timing_paths -to $cells -path_delay max -group_path_count 1]
         set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-        set hold_paths [find_timing_paths -from $cells -path_delay min -group_path_count 1]
-        set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+        set hold [eco_sink_hold $cells]
         set short {}
         set verdict removed
         if {$setup < $slow + 0.05} {
