@@ -26,8 +26,11 @@ Step   When                    Commit        What ran, and why it stopped
                                ``de208d9``   top's finishing and its timing alone; the top's ECO stage
                                              stopped on an instance name (Section 2.3), the top stayed at
                                              the base variant, and its sign-off was stopped
-3      27 Dec, from 04:56      ``d1c9e69``   the same clone, pulled forward again: ``make signoff`` from
-                                             the top's timing alone on (Section 4)
+3      27 Dec, 04:56 to 06:10  ``d1c9e69``   the same clone, pulled forward again: ``make signoff`` from
+                                             the top's timing alone on; the ECO stage did not end its
+                                             floor-chain step (Section 4.3), and the run was stopped
+4      27 Dec, from 06:11      ``5d3789f``   the same clone: ``make top-eco`` alone, on step 3's timing
+                                             reports (Section 4.3)
 =====  ======================  ============  ==============================================================
 
 Each stage of the flow reruns when the content of its inputs changes
@@ -159,19 +162,43 @@ listed paths and 159 more on the 69 paths under 0.8 ns in its own timing,
 top's registers arrive up to 4.359 ns against 4.118 ns that the
 partitions' window allows, so the stage removes floor delay stages too.
 
-4.3 ECO stage and sign-off
---------------------------
+4.3 ECO stage
+-------------
 
 Step 3's ECO stage started at 05:03 and read the same reports as the dry
 run. Its step that takes floor delay stages off the late top registers
 (the registers reach 4.359 ns against 4.118 ns allowed, 0.24 ns late, where
-run P20's were 0.07 ns late) had judged 26 floor chains by 05:12 (three of
-them kept, one with a hold endpoint to mend) and had printed nothing more
-at 05:42, computing on eight threads; the dry run had stopped at the same
-point for over 50 minutes. Each chain's check searches the hold paths
-from all its sinks and, where hold is short, the setup of up to 41 of
-their endpoints. The stage had not finished when this record was
-written.
+run P20's were 0.07 ns late) had judged 26 floor chains by 05:12 and then
+printed nothing more for over an hour, computing on eight threads; the dry
+run had stopped at the same point for over 50 minutes. A stack trace
+showed it in OpenSTA's filtered arrival search, which ``find_timing_paths
+-from`` the chain's sinks runs over the whole top. The step now reads that
+hold slack as the ``slack_min`` of the sinks' outputs, which on run P20's
+top gives the same figures at both of its chains (commit ``5d3789f``).
+
+Step 4 ran ``make top-eco`` alone in the same clone at ``5d3789f``, at
+06:11, on step 3's timing reports; the stage read and judged every chain
+in about a minute:
+
+::
+
+   eco: 5 paths under 0.0 ns read in setup.rpt, 26 weak drivers
+   eco: 69 paths under 0.8 ns in the stage's own timing, 159 weak drivers more
+   eco: 11 pins read in the capacitance report, 10 over their limit
+   eco: 3 pins read in the slew report, 1 drivers over their limit
+   eco: partitions' window 3.825 to 4.057 ns, top registers 3.816 to 4.359 ns, latest allowed 4.118 ns
+   eco: clock pin u_in_fifo0.bank_word[56]$_DFF_P_/CLK over its slew limit: clkbuf_2_2_0_u_in_fifo0.g_bank[2].u_gate.gated_clk from sg13g2_buf_4 to sg13g2_buf_8
+   eco: 4 route violations left by the flow, cells to move: _27307_
+   eco: 10 hold delay cells, 45 floor delay stages removed, 1 SRAM clock pins moved up
+   eco: 1 clock buffers sized up
+   eco: _27307_ moved from a route violation to (2620.32, 1084.86)
+   eco: 194 buffers, 5159 nets changed, 4955 wires destroyed
+
+Each of the 40 floor chains judged lost one or two stages, 45 in all; 10 hold
+endpoints get delay cells for them. The stage's detailed route of 5,159
+nets (run P20's stage: 1,991) was in its first iterations at 06:37
+(4,575 violations after the second), and had not ended when this record
+was written; no sign-off run has read the ECO top.
 
 5. Targets
 ==========
@@ -185,22 +212,22 @@ sign-off figure of the top.
 ==========
 
 Run P24 is not a release. Its partition is signed off; its top is routed,
-and the ECO stage and the top's sign-off of step 3 had not finished when
-this record was written. Release 1.2 stays the signed-off design.
+and the ECO stage's route of step 4 had not ended when this record was
+written; the top has no sign-off run after its ECO stage. Release 1.2 stays the signed-off design.
 
 Open for the next run:
 
 - The top's clock tree: its registers stand 0.19 ns after the partitions'
   window at the tree step (4.111 to 4.314 ns against 3.893 to 4.125 ns)
-  and up to 0.24 ns after it routed, so the ECO stage has many floor
-  stages to take off, each checked by timing searches that took it over
-  40 minutes on this top. The floor chains' target in the tree step, not
-  the ECO stage, is where the lateness should be taken out.
+  and up to 0.24 ns after it routed, so the ECO stage took 45 floor
+  stages off and rerouted 5,159 nets. The floor chains' target in the tree
+  step, not the ECO stage, is where the lateness should be taken out.
 - The input-FIFO read-select trees: chains of ``sg13g2_buf_1`` repair
   buffers (3.1 ns on the worst path) and an ``sg13g2_a21oi_1`` driving
   171.6 fF, which the flow's repair left and the ECO stage can only
   buffer.
-- The route spot at ``_27307_``: mended by the ECO stage's cell move only
-  if the stage finishes.
+- The route spot at ``_27307_``: the ECO stage moved the cell; whether
+  its route ends clean is open.
+- The ECO top's sign-off, own checks, hand-off views and release bars.
 - The placed cells: 79,292 on the best figures against 76,000, after three
   attempts (run P23's record, Section 5).

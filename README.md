@@ -35,8 +35,11 @@ commits that changed only the top's route and ECO stages, so it is not
 one uninterrupted run. Its routed base top, timed alone by sign-off,
 missed setup by 1.347 ns at the input-FIFO heads (weak drivers on the
 read-select trees), the clock slew limit by 4.3 ps at one FIFO bank, and
-kept four route violations at one cell; the ECO stage, which now also
-mends the last two, was running on it when this was written. Run P20's
+kept four route violations at one cell. The ECO stage, which now also
+mends the last two, took 45 floor delay stages off the late top
+registers, added 194 drive and 10 hold cells, sized one clock buffer up
+and moved the cell, and was routing 5,159 nets again when this was
+written; no sign-off run has read the ECO top yet. Run P20's
 figures stand for the top until a top passes: chip power 58.4 mW at the
 testbench workload (target 72, met; release 1.2: 84.6) and a die of
 8,188,859 um2 (target 8,200,000, met). The placed cells stand at 79,292
