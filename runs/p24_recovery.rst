@@ -196,9 +196,9 @@ in about a minute:
 
 Each of the 40 floor chains judged lost one or two stages, 45 in all; 10 hold
 endpoints get delay cells for them. The stage's detailed route of 5,159
-nets (run P20's stage: 1,991) was in its first iterations at 06:37
-(4,575 violations after the second), and had not ended when this record
-was written; no sign-off run has read the ECO top.
+nets (run P20's stage: 1,991) stood at 4,575 violations after its second
+iteration at 06:37 and at 3 after its 9th at 07:26, and had not ended
+when this record was written; no sign-off run has read the ECO top.
 
 5. Targets
 ==========
