@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 4
 
 .PHONY: all bench bench-lane bench-top early early-lane early-top check ci \
-        signoff signoff-lane signoff-top lane-variant top-variant own-checks
+        signoff signoff-lane signoff-top top-variant own-checks
 
 # The default builds both levels to GDS and gathers the hand-off views
 all: views
@@ -17,12 +17,6 @@ all: views
 TOP_VARIANT_FILE = build/signoff/top_variant
 TOP_VARIANT ?= $(shell cat $(TOP_VARIANT_FILE) 2>/dev/null || echo base)
 TOP_PRECHECK = build/signoff/vvp.pre
-
-# The lane's flow variant that the top, sign-off, the own checks and the
-# hand-off read: base, or eco where make signoff ran the lane's ECO stage
-LANE_VARIANT_FILE = build/signoff/lane_variant
-LANE_VARIANT ?= $(shell cat $(LANE_VARIANT_FILE) 2>/dev/null || echo base)
-LANE_PRECHECK = build/signoff/vvp_lane.pre
 
 include flow/flow.mk
 include flow/sim.mk
@@ -66,38 +60,28 @@ check: lane-check top-check
 # Every level to GDS, the sign-off command on the lane and then the top, in
 # both modes at every corner, and the project's own checks. Each run keeps
 # its report in build/signoff/LEVEL. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. The routed partition is first timed alone by sign-off
-# (build/signoff/vvp_lane.pre) and mended by its ECO stage where that run's
-# reports call for it. The partition's full run and the top's flow then
-# start together from the variant that build/signoff/lane_variant names.
-# The routed top is timed alone in the same way (build/signoff/vvp.pre);
-# where its slow-corner setup report shows a violated path, the ECO stage
-# (flow/eco.tcl) mends it on the routed database, and the ECO top (flow
-# variant eco) is the one that sign-off, the own checks and the hand-off
-# read. build/signoff/top_variant names it. The top's full run waits for
-# the partition's report, which its 'levels' check reads; the own checks
-# run beside it. A failed check does not stop the others, and the target
-# fails at the end if any did.
+# runs/signoff.csv. The partition's run starts once it is routed, beside the
+# top's flow. The routed top is first timed alone by sign-off (build/signoff/
+# vvp.pre); where its slow-corner setup report shows a violated path, the
+# ECO stage (flow/eco.tcl) mends it on the routed database, and the ECO top
+# (flow variant eco) is the one that sign-off, the own checks and the
+# hand-off read. build/signoff/top_variant names it. The top's full run
+# waits for the partition's report, which its 'levels' check reads; the own
+# checks run beside it. A failed check does not stop the others, and the
+# target fails at the end if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = build/signoff/status
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) lane-variant-step
 	$(MAKE) -j 3 signoff-steps
 	@if ls $(SIGNOFF_STATUS)/*.failed >/dev/null 2>&1; then \
 	    echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls)"; exit 1; fi
 
-.PHONY: lane-variant-step signoff-steps signoff-lane-step top-variant-step signoff-top-step own-checks-step analog-supply-step
+.PHONY: signoff-steps signoff-lane-step top-variant-step signoff-top-step own-checks-step analog-supply-step
 signoff-steps: signoff-lane-step top-variant-step signoff-top-step own-checks-step analog-supply-step
 
-# A make of its own ahead of the other steps, since their prerequisites
-# (the lane's abstract, and the top's flow behind it) depend on the
-# variant that it names
-lane-variant-step: lane-final
-	$(MAKE) lane-variant
-
-signoff-lane-step: $(LANE_FINAL_DONE) lane-abstract
+signoff-lane-step: lane-final lane-abstract
 	$(MAKE) signoff-lane || touch $(SIGNOFF_STATUS)/signoff-lane.failed
 
 top-variant-step: top-final
@@ -106,7 +90,7 @@ top-variant-step: top-final
 signoff-top-step: top-variant-step signoff-lane-step
 	$(MAKE) signoff-top || touch $(SIGNOFF_STATUS)/signoff-top.failed
 
-own-checks-step: top-variant-step $(LANE_FINAL_DONE)
+own-checks-step: top-variant-step lane-final
 	$(MAKE) -k own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
 
 # Reads the top's LVS extraction, so it follows the top's run
@@ -114,20 +98,17 @@ analog-supply-step: signoff-top-step
 	$(MAKE) analog-supply || touch $(SIGNOFF_STATUS)/analog-supply.failed
 
 signoff-lane:
-	$(SIGNOFF) run signoff/vvp_lane.toml -D variant=$(LANE_VARIANT) -j $(JOBS) --out build/signoff/vvp_lane $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vvp_lane.toml -j $(JOBS) --out build/signoff/vvp_lane $(SIGNOFF_FLAGS)
 
 # The top's run has the machine to itself but for the own checks
 TOP_JOBS ?= 10
 signoff-top:
-	$(SIGNOFF) run signoff/vvp.toml -D variant=$(TOP_VARIANT) -D lane_variant=$(LANE_VARIANT) -j $(TOP_JOBS) \
-	    --out build/signoff/vvp $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/vvp.toml -D variant=$(TOP_VARIANT) -j $(TOP_JOBS) --out build/signoff/vvp $(SIGNOFF_FLAGS)
 
 # The routed top's timing alone (sign-off's timing group, on the base
 # variant), then the ECO stage where the slow-corner setup report shows a
-# violated path, the capacitance or slew report a pin over its limit, a
-# fast-corner hold report an endpoint under the ECO stage's hold margin,
-# sign-off's clocks check a clock pin over the clock slew limit, or the
-# flow's detailed route left violations (5_route_drc.rpt).
+# violated path, the capacitance or slew report a pin over its limit, or
+# a fast-corner hold report an endpoint under the ECO stage's hold margin.
 # The ECO stage also moves late top registers back into the partitions'
 # window, but only when one of those starts it. A missing report fails the step. Where the ECO stage
 # fails, the top stays at base, whose sign-off then fails on that path.
@@ -138,58 +119,26 @@ signoff-top:
 top-variant:
 	@mkdir -p $(dir $(TOP_VARIANT_FILE)) $(SIGNOFF_STATUS)
 	@rm -f $(TOP_VARIANT_FILE)
-	-$(SIGNOFF) run signoff/vvp.toml --only timing -D variant=base -D lane_variant=$(LANE_VARIANT) -j $(TOP_JOBS) \
-	    --out $(TOP_PRECHECK)
+	-$(SIGNOFF) run signoff/vvp.toml --only timing -D variant=base -j $(TOP_JOBS) --out $(TOP_PRECHECK)
 	@test -s $(TOP_ECO_SETUP_REPORT) || { echo "top-variant: no slow-corner setup report in $(TOP_PRECHECK)"; exit 1; }
 	@test -s $(TOP_ECO_CAP_REPORT) || { echo "top-variant: no slow-corner capacitance report in $(TOP_PRECHECK)"; exit 1; }
 	@test -s $(TOP_ECO_SLEW_REPORT) || { echo "top-variant: no slow-corner slew report in $(TOP_PRECHECK)"; exit 1; }
 	@for report in $(TOP_ECO_HOLD_REPORTS); do test -s $$report || { echo "top-variant: no fast-corner hold report $$report"; exit 1; }; done
-	@test -f $(TOP_ROUTE_DRC_REPORT) || { echo "top-variant: no route violation report $(TOP_ROUTE_DRC_REPORT)"; exit 1; }
 	@if grep -q '(VIOLATED)' $(TOP_ECO_SETUP_REPORT) $(TOP_ECO_CAP_REPORT) $(TOP_ECO_SLEW_REPORT) || \
-	    grep -q '^violation type:' $(TOP_ROUTE_DRC_REPORT) || \
-	    grep -A1 '"status": "fail"' $(TOP_ECO_CLOCK_REPORT) | grep -q '"text": "[0-9.]* ps (at most' || \
 	    awk '/slack \((MET|VIOLATED)\)/ && $$1 < $(TOP_ECO_HOLD_MARGIN) {found = 1} END {exit !found}' $(TOP_ECO_HOLD_REPORTS); then \
-	    echo "top-variant: setup, capacitance or slew violated at the slow corner, hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner, a clock pin over the clock slew limit, or route violations left: ECO stage"; \
+	    echo "top-variant: setup, capacitance or slew violated at the slow corner, or hold under $(TOP_ECO_HOLD_MARGIN) ns at the fast corner: ECO stage"; \
 	    if $(MAKE) top-eco; then echo eco > $(TOP_VARIANT_FILE); \
 	    else echo "top-variant: ECO stage failed, the top stays at base"; \
 	        touch $(SIGNOFF_STATUS)/top-eco.failed; echo base > $(TOP_VARIANT_FILE); fi; \
 	else echo base > $(TOP_VARIANT_FILE); fi
 	@echo "top-variant: $$(cat $(TOP_VARIANT_FILE))"
 
-# The routed lane's timing alone (sign-off's timing group, on the base
-# variant), then the lane's ECO stage where the slow-corner setup,
-# capacitance or slew report shows a violation, or a fast-corner hold
-# report an endpoint under LANE_ECO_HOLD_MARGIN. The earlier run's folder
-# is removed first, so that no old report can stand in for a missing one,
-# and a missing report fails the step without naming a variant. Where the
-# ECO stage fails, the lane stays at base, whose sign-off then fails on
-# that path. Seen to fail once on a bad input: with SIGNOFF=false, and run
-# P20's lane reports copied into build/signoff/vvp_lane.pre beforehand, the
-# step stopped with "lane-variant: no report .../vvp_lane.pre/timing/func/
-# slow_1p08V_125C/setup.rpt" and named no variant. On run P20's routed
-# lane it read two hold misses and three more endpoints under the margin
-# at the fast corner, ran the ECO stage (five delay cells) and named eco.
-lane-variant:
-	@mkdir -p $(dir $(LANE_VARIANT_FILE)) $(SIGNOFF_STATUS)
-	@rm -rf $(LANE_VARIANT_FILE) $(LANE_PRECHECK)
-	-$(SIGNOFF) run signoff/vvp_lane.toml --only timing -D variant=base -j $(JOBS) --out $(LANE_PRECHECK)
-	@for report in $(LANE_ECO_REPORTS); do \
-	    test -s $$report || { echo "lane-variant: no report $$report"; exit 1; }; done
-	@if grep -q '(VIOLATED)' $(LANE_ECO_SETUP_REPORT) $(LANE_ECO_CAP_REPORT) $(LANE_ECO_SLEW_REPORT) || \
-	    awk '/slack \((MET|VIOLATED)\)/ && $$1 < $(LANE_ECO_HOLD_MARGIN) {found = 1} END {exit !found}' $(LANE_ECO_HOLD_REPORTS); then \
-	    echo "lane-variant: setup, capacitance or slew violated at the slow corner, or hold under $(LANE_ECO_HOLD_MARGIN) ns at the fast corner: ECO stage"; \
-	    if $(MAKE) lane-eco; then echo eco > $(LANE_VARIANT_FILE); \
-	    else echo "lane-variant: ECO stage failed, the lane stays at base"; \
-	        touch $(SIGNOFF_STATUS)/lane-eco.failed; echo base > $(LANE_VARIANT_FILE); fi; \
-	else echo base > $(LANE_VARIANT_FILE); fi
-	@echo "lane-variant: $$(cat $(LANE_VARIANT_FILE))"
-
 own-checks: sim checks
 
 # Small layout pictures of both routed levels for runs/ (committed)
 .PHONY: pictures
-pictures: $(LANE_FINAL_DONE) top-final
-	bash scripts/layout_pictures.sh $(VVP_ROOT)/build/flow $(HANDOFF_TOP_VARIANT) $(LANE_VARIANT)
+pictures: lane-final top-final
+	bash scripts/layout_pictures.sh $(VVP_ROOT)/build/flow $(HANDOFF_TOP_VARIANT)
 
 # ============================================================================
 # Continuous integration

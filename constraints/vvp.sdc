@@ -128,20 +128,21 @@ set_input_delay {*}$ring_at -min 0.0 $ring_inputs
 set_output_delay {*}$ring_at -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_at -min 0.0 $ring_outputs
 
-# Top scan chains: 0 to 14 bf_clk and 15 fb_clk. Lane k has bits 16+8k to
-# 23+8k, its first seven chains in the core domain and its last one in
-# ring_clk, and the top's core and ring registers follow those chains to the
-# scan_out ports. The stitching uses the same split.
+# Top scan chains: 0 to 6 bf_clk, 7 to 13 the core domain, 14 fb_clk and
+# 15 ring_clk. Lane k has bits 16+8k to 23+8k, its first seven chains in the
+# core domain and its last one in ring_clk. The stitching uses the same split.
 set bf_scan {}
 set core_scan {}
 set fb_scan {}
 set ring_scan {}
 for {set chain 0} {$chain < 48} {incr chain} {
-    if {$chain < 15} {
+    if {$chain < 7} {
         lappend bf_scan $chain
-    } elseif {$chain == 15} {
+    } elseif {$chain < 14} {
+        lappend core_scan $chain
+    } elseif {$chain == 14} {
         lappend fb_scan $chain
-    } elseif {$chain % 8 == 7} {
+    } elseif {$chain == 15 || $chain % 8 == 7} {
         lappend ring_scan $chain
     } else {
         lappend core_scan $chain

@@ -231,18 +231,16 @@ specification, Section 9.2).
 5.1 Partition
 -------------
 
-A partition is 1,885.44 by 861.84 um (1,624,948 um2, within the outline
-goal of 1,640,000 um2), 3,928 sites by 228 rows, with one site and one row
-of margin around its core of 1,881.60 by 854.28 um (1,607,413 um2). Its
-instance area is the four 2P macros (4 x 685.49 x 219.77 um = 602,600 um2)
-and the standard cells. Utilization is the area of standard cells and
-macros over the core area, as ``report_design_area`` gives it on the routed
-database, and its target is 52% within one point. Release 1.2's partition
-was 1,900.80 um wide at 53.0%. Sharing the tie cells and sizing the clock
-buffers take about 33,000 um2 of cells out of it, so the partition is 15.36
-um narrower, which the die of Section 5.2 needs. A core one row lower read
-53.0% at global route (third start of run P20), so the partition keeps
-its 228 rows.
+A partition is 1,900.80 by 861.84 um (1,638,185 um2, within the outline
+goal of 1,640,000 um2). Its instance area is the four 2P macros
+(4 x 685.49 x 219.77 um = 602,600 um2) and the standard cells, 238,555 um2
+at the RTL freeze and about 251,000 um2 once routed with its clock tree,
+scan and repair buffers, so its utilization is about 52% of its core
+(1,620,530 um2), within one point of the target. Utilization is the area of
+standard cells and macros over the core area, as ``report_design_area``
+gives it on the routed database. The partition was 884.52 um high at first;
+the 22.68 um taken off its height went to the spine, and the top's outline
+stayed as it was.
 
 The four SRAMs stand at the outer end of the partition in two rows with their
 pin edges facing a logic channel, and the lane datapath sits at the inner end
@@ -254,26 +252,17 @@ die.
 5.2 Top
 -------
 
-The die is 4,049.28 by 2,022.30 um (8,188,859 um2), 8,436 sites by 535 rows,
-with one site and one row of margin around its core. The partitions' width
-and the PLL column set the die's width, and the die is 2:1. The spine takes
-the core height that the two partition rows leave. Its rows are derived in
-the table below.
+The die is 4,080 by 2,040 um. The widths and heights of its rows are derived
+in the table below, with a 10 um margin at each die edge.
 
 ==================  ===========  ==========================================================
 Extent              Size (um)    Items
 ==================  ===========  ==========================================================
-North row width     4,045.44     ``u_lane0`` 1,885.44, PLL column 274.56, ``u_lane1`` 1,885.44
-South row width     4,045.44     FIFO pocket 122.40, ``u_lane2`` 1,885.44, channel 29.76,
-                                 ``u_lane3`` 1,885.44, FIFO pocket 122.40
-Height              2,014.74     north row 861.84, spine 291.06, south row 861.84
+North row width     4,060        ``u_lane0`` 1,900, PLL column 260, ``u_lane1`` 1,900
+South row width     4,060        FIFO pocket 115, ``u_lane2`` 1,900, channel 30,
+                                 ``u_lane3`` 1,900, FIFO pocket 115
+Height              2,020        north row 885, spine 250, south row 885
 ==================  ===========  ==========================================================
-
-The spine must hold the top's own cells at no more than the density at
-which release 1.2 closed, about 59% of the spine (763,300 um2 of cells in a
-spine of 309.96 by 4,076.16 um, with the pockets and channel rows that are
-kept free). The recovered top cells are given in Section 10. The die of
-release 1.2 was 4,080.00 by 2,041.20 um (8,328,096 um2).
 
 The partitions are placed as follows.
 
@@ -287,19 +276,14 @@ Instance        Place                   Orientation
 ``u_pll``       north edge, centre      R0
 ==============  ======================  ===========
 
-The PLL column is 274.56 um wide. It holds the PLL's 180 um, a 20 um halo
-on each side and a routing channel of 26 to 29 um on each side. The PLL is
-180 by 140 um, and the halo is a placement blockage and a Metal1 to Metal5 routing blockage.
+The PLL column is 260 um wide. It holds the PLL's 180 um, a 20 um halo on
+each side and a 20 um routing channel on each side. The PLL is 180 by 140 um,
+and the halo is a placement blockage and a Metal1 to Metal5 routing blockage.
 The PLL's signal pins are on TopMetal1, so the top reaches them over the halo.
 
-The input FIFOs sit at the west end of the spine, the geometry table and the
-distributor beside the four pin corners at the centre, the merger at the
-centre and the output FIFO at the east end. The pockets of the south row
-keep only the cells that serve their ports: after global placement, a cell
-there whose other pins lie mostly outside the pocket moves to their mean,
-inside the spine, since its nets would otherwise reach the spine across a
-partition, where the top has no horizontal track (run P23
-left 1,245 cells in the west pocket, and its global route did not converge).
+The input FIFOs sit at the west end of the spine and in the west pocket of the
+south row, the geometry table and the distributor beside the four pin corners
+at the centre, the merger at the centre and the output FIFO at the east end.
 Only the four FIFO outputs, about 30 bits each, cross the west half of the
 spine. The 84-bit lane buses run only from the distributor to the pin
 corners. The pin sides of the block are given in the integration notes,
@@ -333,34 +317,16 @@ Skew (ns)                           0.3    0.3        0.1
 SRAM clock pins sit in the early part of their level's skew window, which
 helps the hold of their inputs and the setup of their read data.
 
-Left to itself, the tree builder takes ``sg13g2_buf_16`` for the root, the
-branches and the leaves, so that a leaf buffer sized for a trunk drives at
-most eight clock pins (the PDK's fanout limit) and the clock networks spend
-44.2 mW of the 84.6 mW of release 1.2 (run P19, sign-off's power at the
-typical corner with the testbench workload). The trees are therefore built
-from sized buffers, as listed below. The partition keeps the larger branch
-buffer because its insertion would otherwise pass its 3.2 ns budget (3.8 ns
-on the flow's estimate with size 4 branches, trial T1).
-
-=========  ==================  ==================  ==================
-Level      Root                Branches            Leaves
-=========  ==================  ==================  ==================
-Partition  ``sg13g2_buf_16``   ``sg13g2_buf_8``    ``sg13g2_buf_4``
-Top        ``sg13g2_buf_8``    ``sg13g2_buf_4``    ``sg13g2_buf_4``
-=========  ==================  ==================  ==================
-
 The tree builder balances gated branches against free ones only on their
 average latency, so both levels balance their leaves after it:
 
 - Partition: leaf groups that arrive before the window get a chain of delay
   cells ahead of a ``sg13g2_buf_4`` at their clock pins, until every
   ``core_clk`` sink lies in a window of 0.2 ns on the flow's estimate,
-  which leaves room for the difference to the routed partition. A group
-  that stays early by less than the smallest delay cell gets a
-  ``sg13g2_buf_2`` in place of its ``sg13g2_buf_4``. Both clock
+  which leaves room for the difference to the routed partition. Both clock
   pins of an SRAM are moved onto one clock net, the one whose driver lies
-  nearer, and the window starts at the latest SRAM pin, so that the SRAMs
-  lead their registers.
+  nearer, and the window starts at least 0.02 ns after the latest SRAM
+  pin, so that the SRAMs lead their registers.
 - Top: every register of ``core_clk`` is brought within 0.25 ns below the
   98th percentile of their arrivals, and every register of ``bf_clk`` within
   0.3 ns below the median, which lies among the input-FIFO storage
@@ -385,17 +351,8 @@ average latency, so both levels balance their leaves after it:
   driving buffer (run P19: the geometry table's clock pin moved one
   buffer up, to 3.416 ns in a top window of 3.392 to 3.674 ns; run P18,
   without this step, left it at 3.556 ns, after the window's middle).
-- The top estimates clock wires at 1.0 ohm and 0.17 fF per um, the values
-  that matched its routed clock arrivals (run P13), in place of the
-  platform's. The partition estimates them at 0.5 ohm and 0.135 fF per um:
-  against run P20's routed partition at the slow corner, the top's values
-  read its 1,811 registers 0.164 ns late on average and 0.081 ns rms about
-  that (0.301 ns between the extremes), so that a window balanced to
-  0.208 ns routed as 0.369 ns; these read them 0.024 ns rms about their
-  mean, and 98% of them within -0.044 to +0.067 ns (``clock_wire_fit.tcl``
-  and ``clock_wire_fit.py``). Nineteen pairs of values between 0.15 and
-  1.0 ohm and 0.10 and 0.22 fF per um were tried on that partition; the
-  ones chosen lie in the flat part of the fit.
+- Both levels estimate clock wires at 1.0 ohm and 0.17 fF per um, the values
+  that matched the routed clock arrivals, in place of the platform's.
 
 The SRAMs' input hold of about 1 ns at the slow corner is met with delay in
 the data paths, not with SRAM clocks early beyond their level's window.
@@ -463,62 +420,33 @@ the levels, since their drops add. The top and each partition get 1.5%.
 Clock gates (``vvp_clock_gate``, the PDK's latch-based ``sg13g2_slgcp_1``)
 take ``scan_en`` as their test enable. In the lane they sit on the three max
 engines, the readout sequencer, the header registers, the ray accumulators,
-each gain point, ``GAIN_SHIFT``, each of the eight amplitude stages and the
-two pixel delay stages. At the top they sit on every
-FIFO storage entry, the four write-data bank registers of each input FIFO,
-stages 1 to 7 of each lane's stream in the distributor, each lane's geometry
-port register, the geometry table's read-data register and the four data
-stages of the merger. The SRAMs are not behind clock gates (Section 4).
-
-A gated data stage loads only when its own valid is asserted and holds
-otherwise, and every reader of such a stage qualifies it with that valid. The
-lane's input word register stays on the free clock, because a gate on it
-would take its enable from ``in_valid`` straight from the port, and the
-port's 3.0 ns budget less the gate's early clock left 0.03 ns at global route.
-The lane's operation registers, its view-bin stages and ``rd_data`` stay on the
-free clock. The max engines take request addresses into their bypass compare
-while the request is not valid, and the compare shows on ``rd_data`` while
-``rd_valid`` is low, so held values there would change the port.
-
-Each input FIFO holds its port word in four bank registers, one for each
-bank of 8 storage entries, and loads only the register of the bank that the
-next write goes to. The data pins of an entry then toggle for a quarter of
-the arriving words.
+each gain point and ``GAIN_SHIFT``. At the top they sit on every FIFO storage
+entry, each lane's geometry port register and the geometry table's read-data
+register. The SRAMs are not behind clock gates (Section 4).
 
 9. Test
 =======
 
 Every flip-flop is on a scan chain. A chain holds one clock domain and at
 most 600 flip-flops, and no chain ends on the first stage of a synchronizer.
-Each partition has 8 chains, and the top has 48 on ``scan_in[47:0]`` and
-``scan_out[47:0]``. Test time follows the longest chain, so the chains of a
-clock domain are balanced across both levels, and the longest chain of a
-domain is at most 10% above the domain's mean. The top's ``core_clk`` and
-``ring_clk`` flip-flops are shared out over the partitions' chains of the same
-clock and follow them, between the partition's ``scan_out`` pin and the top's
-``scan_out`` port. They are never placed ahead of a partition's ``scan_in``
-pin, since that pin is a partition input that the equivalence check compares.
-The chains are assigned as listed below, with ``k`` the lane.
+Each partition has 8 chains and the top 16, on ``scan_in[47:0]`` and
+``scan_out[47:0]`` of the top. The chains are assigned as listed below, with
+``k`` the lane.
 
-==========================  ===========================  ==============
-Bits                        Flip-flops                   Clock domain
-==========================  ===========================  ==============
-0 to 14                     top                          ``bf_clk``
-15                          top                          ``fb_clk``
-``16+8k`` to ``22+8k``      lane k, then top             ``core_clk``
-``23+8k``                   lane k, then top             ``ring_clk``
-==========================  ===========================  ==============
+==========================  ==========  ==============
+Bits                        Level       Clock domain
+==========================  ==========  ==============
+0 to 6                      top         ``bf_clk``
+7 to 13                     top         ``core_clk``
+14                          top         ``fb_clk``
+15                          top         ``ring_clk``
+``16+8k`` to ``22+8k``      lane k      ``core_clk``
+``23+8k``                   lane k      ``ring_clk``
+==========================  ==========  ==============
 
 Inside a partition its chains are ``scan_in[6:0]`` for ``core_clk`` and
 ``scan_in[7]`` for ``ring_clk``. The flow stitches the chains, so the RTL
-ties ``scan_out`` to zero. It stitches them by location after placement,
-and once the partition's clock tree is built it orders each chain's
-flip-flops between its first and its last leaf by leaf, so that a shift
-path mostly joins two flip-flops on one leaf buffer and sees no skew
-between leaves. The chains keep their flip-flops, their ends and their
-lengths. On run P20's placed partition this took the links between
-leaves from 1,449 to 495 and the hold delay cells at global route from
-1,595 to 1,221. The behaviour of the resets and the PLL in test
+ties ``scan_out`` to zero. The behaviour of the resets and the PLL in test
 mode is specified in the interface specification, Section 9.3.
 
 10. Size
@@ -548,22 +476,6 @@ In run P16 the routed lane holds 14,064 placed cells (sign-off's
 ``placement`` figure), as in run P15, and the routed top after its ECO
 stage 35,310 (sign-off's figure for the top's own cells, the two ECO
 buffers among them). The placed total is then about 91,570 cells.
-
-Release 1.2 (run P19) holds 91,592 placed cells. The power and area
-recovery shares the tie cells, sizes the clock buffers and gates the
-pipeline stages, and its counts by kind are listed below from the routed
-lane and the top after its ECO stage of run P20. The total is 81,012,
-against a recovery target of 76,000.
-
-=====================================  ============  ===========  ============
-Cell kind                              ``vvp_lane``  ``vvp``      Placed total
-=====================================  ============  ===========  ============
-flip-flops (scan)                      1,980         7,320        15,240
-tie cells                              379           965          2,481
-clock gates                            49            213          409
-hold buffers                           1,450         not counted
-placed cells                           12,773        29,920       81,012
-=====================================  ============  ===========  ============
 
 The plan did not count three kinds of cell. Every flip-flop of the kit has
 a reset pin, so each storage flip-flop without a reset (FIFO entries, view

@@ -4,12 +4,12 @@
 
 # One corner is loaded a session: with several, every view takes the slow
 # clock-to-output. The SDC is read without its port drivers, which
-# write_timing_model would otherwise count into every arc. The views and
-# the LEF go into the results of the flow variant that they are taken
-# from, so that a level's base and ECO abstracts never mix.
+# write_timing_model would otherwise count into every arc.
 set corner $::env(ABSTRACT_CORNER)
 set design $::env(DESIGN_NAME)
-set view $::env(RESULTS_DIR)/${design}_$corner.lib
+set output_dir [file normalize $::env(WORK_HOME)/abstract]
+file mkdir $output_dir
+set view $output_dir/${design}_$corner.lib
 file delete -force $view
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {

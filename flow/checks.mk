@@ -9,8 +9,8 @@
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_RUN   := $(CHECKS_ROOT)/scripts/run_check.sh
 CHECKS_DIR   := $(CHECKS_ROOT)/build/checks
-# The flow variants of both levels that make signoff chose (base or eco)
-CHECKS_LANE  := $(CHECKS_ROOT)/build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$(LANE_VARIANT)
+CHECKS_LANE  := $(CHECKS_ROOT)/build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base
+# The top's flow variant that make signoff chose (base or eco)
 CHECKS_TOP   := $(CHECKS_ROOT)/build/flow/vvp/results/ihp-sg13g2/vvp/$(TOP_VARIANT)
 
 TOP_NETLIST   ?= $(CHECKS_TOP)/6_final.v

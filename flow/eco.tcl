@@ -1,10 +1,9 @@
 # ============================================================================
-# eco.tcl  Timing ECO on a routed level from sign-off's reports
+# eco.tcl  Drive-strength ECO on the routed top from sign-off's setup report
 # ============================================================================
 
-# Reads the routed top or partition of the base variant and writes
-# 6_1_fill.odb of the eco variant, from which the flow's final report and
-# GDS steps finish it.
+# Reads the routed top of the base variant and writes 6_1_fill.odb of the
+# eco variant, from which the flow's final report and GDS steps finish it.
 #
 # Sign-off's slow-corner setup report (VVP_ECO_SETUP_REPORT) names the
 # missing paths, and its slow-corner capacitance report (VVP_ECO_CAP_REPORT)
@@ -28,9 +27,7 @@
 # ahead of the endpoint pin, where the pin's setup slack leaves room for
 # it. Run P18's top met hold in sign-off by 0.0035 and 0.0056 ns at two
 # scan data pins, which the own flat timing across the levels, on the
-# flow's extraction, read at -0.036 ns. Run P20's routed partition missed
-# hold in sign-off by 0.0072 and 0.0049 ns at two scan data pins, in both
-# modes, after the flow's repair to 0.15 ns on global-route parasitics.
+# flow's extraction, read at -0.036 ns.
 #
 # The top's core_clk registers that arrive later than the partitions'
 # window allows (its end plus 0.1 ns, less what the top's earliest register
@@ -39,12 +36,10 @@
 # the paths that they launch and the setup of the paths that they capture
 # leave room for the removed delay. Run P18's routed top had 127 registers
 # behind five such chains at 3.76 to 3.85 ns against the partitions'
-# window of 3.40 to 3.67 ns (own clock-tree check). The partition
-# (DESIGN_NAME vvp_lane) has no floor chains, so its ECO skips this step
-# and the SRAM clock pin moves that follow it.
+# window of 3.40 to 3.67 ns (own clock-tree check).
 #
 # Timing is read once, before any edit, on the flow's extraction of the
-# routed level. The edits themselves are made in the database (the
+# routed top. The edits themselves are made in the database (the
 # resizer's insert_buffer stopped in an ECO session with a floating-point
 # exception, and its estimator with EST-0104 after database edits, run
 # P15), every other cell stays locked, only the changed nets are routed
@@ -67,9 +62,7 @@ set load_limit 40.0
 
 # A path's data part runs from the startpoint's output to the line with its
 # data arrival time. Output pins carry the fanout and capacitance columns.
-# Sign-off's reports give capacitance in fF, the stage's own report in pF
-# (cap_scale 1000).
-proc eco_weak_drivers {report_file load_limit {slack_limit 0.0} {slew_limit 1e9} {cap_scale 1.0}} {
+proc eco_weak_drivers {report_file load_limit} {
     set handle [open $report_file]
     set lines [split [read $handle] \n]
     close $handle
@@ -91,8 +84,8 @@ proc eco_weak_drivers {report_file load_limit {slack_limit 0.0} {slew_limit 1e9}
             set in_data -1
             continue
         }
-        if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack verdict]} {
-            if {$verdict eq "VIOLATED" || $slack < $slack_limit} {
+        if {[regexp {slack \((VIOLATED|MET)\)} $line -> verdict]} {
+            if {$verdict eq "VIOLATED"} {
                 incr violated
                 lappend paths $current
             }
@@ -111,64 +104,24 @@ proc eco_weak_drivers {report_file load_limit {slack_limit 0.0} {slew_limit 1e9}
             continue
         }
         if {$in_data == 1} {
-            lappend current [list $inst $pin $master [expr {$cap * $cap_scale}] $slew]
+            lappend current [list $inst $pin $master $cap]
         }
     }
     set weak [dict create]
     foreach path $paths {
         foreach stage $path {
-            lassign $stage inst pin master cap slew
-            if {([string match *_1 $master] && $cap > $load_limit)
-                    || ($slew > $slew_limit && ![string match *buf_8 $master]
-                        && ![string match *buf_16 $master] && ![string match *dlygate* $master])} {
+            lassign $stage inst pin master cap
+            if {[string match *_1 $master] && $cap > $load_limit} {
                 dict set weak $inst [list $pin $master $cap]
             }
         }
     }
-    puts "eco: $violated paths under $slack_limit ns read in [file tail $report_file], [dict size $weak] weak drivers\
-(smallest drive over $load_limit fF, or slew over $slew_limit ns)"
+    puts "eco: $violated violated paths read, [dict size $weak] weak drivers over $load_limit fF"
     return [list $violated $weak]
 }
 lassign [eco_weak_drivers $report_file $load_limit] violated weak
-
-# Sign-off's report lists five paths a group, and the stages behind them
-# come to light only after a round: run P20's ECO top mended the five
-# listed paths from -1.607 ns, and then missed by 0.089 ns on the next ones
-# of the same endpoints, behind a sg13g2_nor4_1 at 0.96 ns of slew (34.7 fF)
-# and a sg13g2_nand4_1 at 0.76 ns (39.8 fF). Where VVP_ECO_OWN_SETUP_MARGIN
-# is set, every endpoint's worst path under it in the stage's own timing
-# (the flow's extraction) is read too, and a driver on those paths whose
-# output slew exceeds 0.5 ns counts as weak as well, whatever its drive,
-# unless it is already a size 8 or 16 buffer or a delay cell.
-if {[info exists ::env(VVP_ECO_OWN_SETUP_MARGIN)] && $::env(VVP_ECO_OWN_SETUP_MARGIN) ne ""} {
-    set own_setup_margin $::env(VVP_ECO_OWN_SETUP_MARGIN)
-    set own_report $::env(RESULTS_DIR)/eco_own_setup.rpt
-    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $own_setup_margin -fields {slew cap fanout} -digits 4 > $own_report
-    lassign [eco_weak_drivers $own_report $load_limit $own_setup_margin 0.5 1000.0] own_paths own_weak
-    set own_added 0
-    dict for {name entry} $own_weak {
-        if {![dict exists $weak $name]} {
-            dict set weak $name $entry
-            incr own_added
-        }
-    }
-    puts "eco: $own_paths paths under $own_setup_margin ns in the stage's own timing, $own_added weak drivers more"
-}
-
-# Sign-off's reports print names without the database's escapes
-# (u_in_fifo0.head_law[4]$_DFFE_PP_ against head_law\[4\] in the database,
-# run P24's capacitance report): an instance is looked up as written, then
-# with its brackets escaped, then with its escapes removed.
-proc eco_find_inst {block name} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    return $inst
+if {$violated > 0 && [dict size $weak] == 0} {
+    error "eco: no weak driver over $load_limit fF on the violated paths"
 }
 
 # Outputs over their capacitance limit: lines of the form
@@ -192,7 +145,7 @@ proc eco_capacitance_drivers {report_file} {
         if {$verdict ne "VIOLATED"} {
             continue
         }
-        set db_inst [eco_find_inst $block $inst]
+        set db_inst [$block findInst $inst]
         if {$db_inst eq "NULL"} {
             error "eco: instance $inst of $report_file not found"
         }
@@ -312,123 +265,6 @@ foreach report_file $::env(VVP_ECO_HOLD_REPORTS) {
         }
     }
 }
-# Sign-off's reports list the five worst paths of each group, so where
-# VVP_ECO_OWN_HOLD_MARGIN is set, every endpoint under it in the stage's own
-# hold timing (the flow's extraction, fast corner) joins them. On run P20's
-# routed partition that timing read the shift endpoint that sign-off missed
-# by 0.0072 ns at +0.0135 ns, and the own flat timing read it at -0.035 ns
-# behind the top's clock trunk: the partition's margin covers both offsets.
-# Seen once on that partition: 28 endpoints under 0.07 ns, of which
-# sign-off's reports listed five.
-if {[info exists ::env(VVP_ECO_OWN_HOLD_MARGIN)] && $::env(VVP_ECO_OWN_HOLD_MARGIN) ne ""} {
-    set own_margin $::env(VVP_ECO_OWN_HOLD_MARGIN)
-    set own_read 0
-    set own_added 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $own_margin] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set name [get_full_name $pin]
-        set slack [get_property $path slack]
-        incr own_read
-        if {![dict exists $hold_pins $name]} {
-            incr own_added
-            dict set hold_pins $name $slack
-        } elseif {$slack < [dict get $hold_pins $name]} {
-            dict set hold_pins $name $slack
-        }
-    }
-    puts "eco: $own_read endpoints under $own_margin ns in the stage's own hold timing, $own_added not in sign-off's reports"
-}
-
-# ----------------------------------------------------------------------------
-# Hold delay cells on the violated setup paths
-# ----------------------------------------------------------------------------
-
-# Hold repair can leave a setup path with little room: run P21's routed
-# partition missed setup by 0.135 ns at five input ports (in_geometry[22]
-# to input_geometry[22]), behind two sg13g2_dlygate4sd3_1 of about 0.89 ns
-# each at the slow corner, put there for the input registers' extra hold
-# uncertainty of the flow (0.2 ns), which sign-off does not have. A
-# sg13g2_dlygate4sd3_1 on a violated path becomes a sg13g2_dlygate4sd1_1
-# (0.38 ns faster at the slow corner, 0.17 ns at the fast corner, with the
-# Liberty tables at light load; the cell is narrower, so it stays in
-# place), where the worst hold path through it in the stage's own timing
-# keeps the hold margin after 0.2 ns less delay. A path takes as many as it
-# needs to gain its miss plus 0.1 ns, each checked against what the ones
-# before it took.
-proc eco_delay_cells_on_paths {report_file} {
-    set handle [open $report_file]
-    set lines [split [read $handle] \n]
-    close $handle
-    set paths {}
-    set current {}
-    set in_data 0
-    foreach line $lines {
-        if {[regexp {^Startpoint: } $line]} {
-            set current {}
-            set in_data 1
-            continue
-        }
-        if {[regexp {data arrival time} $line]} {
-            set in_data 0
-            continue
-        }
-        if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack verdict]} {
-            if {$verdict eq "VIOLATED"} {
-                lappend paths [list $slack $current]
-            }
-            continue
-        }
-        if {$in_data && [regexp {\s[\^v]\s+(\S+)/X\s+\((sg13g2_dlygate4sd3_1)\)\s*$} $line -> inst master]} {
-            lappend current $inst
-        }
-    }
-    return $paths
-}
-set shrink_loss 0.2
-set shrink_gain [expr {0.9 * 0.38}]
-set shrinks {}
-set shrink_taken [dict create]
-foreach path [eco_delay_cells_on_paths $::env(VVP_ECO_SETUP_REPORT)] {
-    lassign $path slack cells
-    set need [expr {0.1 - $slack}]
-    set lost 0.0
-    foreach name $cells {
-        if {$need <= 0} {
-            break
-        }
-        if {[dict exists $shrink_taken $name]} {
-            set need [expr {$need - $shrink_gain}]
-            set lost [expr {$lost + $shrink_loss}]
-            continue
-        }
-        set pin [get_pins -quiet $name/X]
-        if {[llength $pin] != 1} {
-            error "eco: delay cell $name of the setup report not found"
-        }
-        set hold 1e9
-        foreach hold_path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
-            set hold [expr {min($hold, [get_property $hold_path slack])}]
-        }
-        if {$hold - $lost - $shrink_loss < $hold_margin} {
-            puts [format "eco: delay cell %s left: hold %.3f ns through it" $name $hold]
-            continue
-        }
-        dict set shrink_taken $name 1
-        lappend shrinks $name
-        set need [expr {$need - $shrink_gain}]
-        set lost [expr {$lost + $shrink_loss}]
-        puts [format "eco: delay cell %s on a path at %.4f ns becomes sg13g2_dlygate4sd1_1 (hold %.3f ns through it)" \
-            $name $slack $hold]
-    }
-}
-if {$violated > 0 && [dict size $weak] == 0 && ![llength $shrinks]} {
-    error "eco: no weak driver over $load_limit fF and no delay cell to shrink on the violated paths"
-}
-
 # The delay cell adds about 0.4 ns at the slow corner: an endpoint keeps
 # 0.8 ns of setup slack after it or is left, and named.
 set hold_edits {}
@@ -451,255 +287,227 @@ dict for {name slack} $hold_pins {
 # Late top registers: floor delay stages
 # ----------------------------------------------------------------------------
 
-# The top's alone
-set top_level [expr {$::env(DESIGN_NAME) eq "vvp"}]
-set removals {}
-set sram_moves {}
-
-if {$top_level} {
-    set lane_tree ""
-    set lane_tree_min ""
-    foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
-        if {[string match *vvp_lane_slow.lib $lib]} {
-            set view_file [open $lib]
-            set text [read $view_file]
-            close $view_file
-            regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree
-            regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree_min
-        }
+set lane_tree ""
+set lane_tree_min ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *vvp_lane_slow.lib $lib]} {
+        set view_file [open $lib]
+        set text [read $view_file]
+        close $view_file
+        regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree
+        regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> lane_tree_min
     }
-    if {$lane_tree eq "" || $lane_tree_min eq ""} {
-        error "eco: no min and max_clock_tree_path in the partition's slow view"
-    }
-    # Rising core_clk arrival in ns at one corner, midway between its early and
-    # late paths, so that the derates cancel, as the own clock-tree check reads
-    # it. With both corners loaded, a pin's arrival properties mix them: run
-    # P18's latest top register read 4.040 ns late at the slow corner and 1.610
-    # ns early at the fast one, against 3.649 to 4.040 ns at the slow corner.
-    proc eco_arrival {pin corner} {
-        set times {}
-        foreach vertex [$pin vertices] {
-            foreach side {min max} {
-                set paths [$vertex path_iterator rise $side]
-                while {[$paths has_next]} {
-                    set path [$paths next]
-                    if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> name] && $name eq $corner} {
-                        lappend times [$path arrival]
-                    }
+}
+if {$lane_tree eq "" || $lane_tree_min eq ""} {
+    error "eco: no min and max_clock_tree_path in the partition's slow view"
+}
+# Rising core_clk arrival in ns at one corner, midway between its early and
+# late paths, so that the derates cancel, as the own clock-tree check reads
+# it. With both corners loaded, a pin's arrival properties mix them: run
+# P18's latest top register read 4.040 ns late at the slow corner and 1.610
+# ns early at the fast one, against 3.649 to 4.040 ns at the slow corner.
+proc eco_arrival {pin corner} {
+    set times {}
+    foreach vertex [$pin vertices] {
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> name] && $name eq $corner} {
+                    lappend times [$path arrival]
                 }
-                $paths finish
             }
+            $paths finish
         }
-        if {![llength $times]} {
-            error "eco: no $corner core_clk arrival at [get_full_name $pin]"
-        }
-        return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
     }
+    if {![llength $times]} {
+        error "eco: no $corner core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
 
-    set lane_arrivals {}
-    set top_arrivals {}
-    set top_arrival [dict create]
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-        set inst [get_cells -of_objects $pin]
-        if {[get_property $inst ref_name] eq "vvp_lane"} {
-            # The partition's core_clk pin; its other clock pins are not its
-            # tree's root
-            if {[get_property $pin lib_pin_name] eq "core_clk"} {
-                lappend lane_arrivals [eco_arrival $pin slow]
-            }
+set lane_arrivals {}
+set top_arrivals {}
+set top_arrival [dict create]
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst ref_name] eq "vvp_lane"} {
+        # The partition's core_clk pin; its other clock pins are not its
+        # tree's root
+        if {[get_property $pin lib_pin_name] eq "core_clk"} {
+            lappend lane_arrivals [eco_arrival $pin slow]
+        }
+        continue
+    }
+    set arrival [eco_arrival $pin slow]
+    lappend top_arrivals $arrival
+    set db_pin [sta::sta_to_db_pin $pin]
+    dict set top_arrival "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $arrival
+}
+if {[llength $lane_arrivals] != 4 || ![llength $top_arrivals]} {
+    error "eco: expected four partition clock pins and the top's registers, found [llength $lane_arrivals] and [llength $top_arrivals]"
+}
+set window_low [expr {[tcl::mathfunc::min {*}$lane_arrivals] + $lane_tree_min}]
+set window_high [expr {[tcl::mathfunc::max {*}$lane_arrivals] + $lane_tree}]
+set top_low [tcl::mathfunc::min {*}$top_arrivals]
+set top_high [tcl::mathfunc::max {*}$top_arrivals]
+# The own check allows the top's window to exceed the partitions' by 0.1 ns
+# in all. The partitions' window from the view lies about 0.1 ns earlier
+# than the flat reading of the routed partitions (run P18: 3.306 to 3.562
+# ns here against 3.402 to 3.670 ns in the own check), while its width
+# agrees within 0.02 ns; so the top's earliest register, which no removal
+# moves, anchors the window: the latest allowed is that register plus the
+# partitions' width plus 0.1 ns, less 0.03 ns of margin.
+set allowed [expr {$top_low + ($window_high - $window_low) + 0.1 - 0.03}]
+puts [format "eco: partitions' window %.3f to %.3f ns, top registers %.3f to %.3f ns, latest allowed %.3f ns" \
+    $window_low $window_high $top_low $top_high $allowed]
+
+# Sinks below an instance's output, through clock buffers and gates
+proc eco_clock_sinks {inst} {
+    set sinks {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
             continue
         }
-        set arrival [eco_arrival $pin slow]
-        lappend top_arrivals $arrival
-        set db_pin [sta::sta_to_db_pin $pin]
-        dict set top_arrival "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $arrival
-    }
-    if {[llength $lane_arrivals] != 4 || ![llength $top_arrivals]} {
-        error "eco: expected four partition clock pins and the top's registers, found [llength $lane_arrivals] and [llength $top_arrivals]"
-    }
-    set window_low [expr {[tcl::mathfunc::min {*}$lane_arrivals] + $lane_tree_min}]
-    set window_high [expr {[tcl::mathfunc::max {*}$lane_arrivals] + $lane_tree}]
-    set top_low [tcl::mathfunc::min {*}$top_arrivals]
-    set top_high [tcl::mathfunc::max {*}$top_arrivals]
-    # The own check allows the top's window to exceed the partitions' by 0.1 ns
-    # in all. The partitions' window from the view lies about 0.1 ns earlier
-    # than the flat reading of the routed partitions (run P18: 3.306 to 3.562
-    # ns here against 3.402 to 3.670 ns in the own check), while its width
-    # agrees within 0.02 ns; so the top's earliest register, which no removal
-    # moves, anchors the window: the latest allowed is that register plus the
-    # partitions' width plus 0.1 ns, less 0.03 ns of margin.
-    set allowed [expr {$top_low + ($window_high - $window_low) + 0.1 - 0.03}]
-    puts [format "eco: partitions' window %.3f to %.3f ns, top registers %.3f to %.3f ns, latest allowed %.3f ns" \
-        $window_low $window_high $top_low $top_high $allowed]
-
-    # Sinks below an instance's output, through clock buffers and gates
-    proc eco_clock_sinks {inst} {
-        set sinks {}
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            foreach iterm [[$output getNet] getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                set key "[$load getName]/[[$iterm getMTerm] getName]"
-                if {[dict exists $::top_arrival $key]} {
-                    lappend sinks $key
-                } elseif {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$load getMaster] getName]]} {
-                    lappend sinks {*}[eco_clock_sinks $load]
-                }
+            set load [$iterm getInst]
+            set key "[$load getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $::top_arrival $key]} {
+                lappend sinks $key
+            } elseif {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$load getMaster] getName]]} {
+                lappend sinks {*}[eco_clock_sinks $load]
             }
         }
-        return $sinks
     }
-    # Worst hold slack of the paths that registers launch: the slack_min of
-    # their outputs, which only their clock reaches, in ns; 1e9 where no
-    # path is timed. On run P20's top it equals what find_timing_paths -from
-    # them reads (0.0983 and 0.1014 ns at its two chains); the pin's
-    # slack_max is not used for setup, since at the inputs it read 0.185
-    # and -0.074 ns where the paths that end at the registers read 4.785
-    # and 4.776 ns.
-    proc eco_sink_hold {cells} {
-        set hold 1e9
-        foreach cell $cells {
-            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-                set slack [get_property $pin slack_min]
-                if {[string is double -strict $slack] && $slack < $hold} {
-                    set hold $slack
-                }
-            }
+    return $sinks
+}
+proc eco_stage_delay {inst corner} {
+    set sta_inst [sta::find_instance [$inst getName]]
+    set in [get_pins -of_objects $sta_inst -filter "lib_pin_name == A"]
+    set out [get_pins -of_objects $sta_inst -filter "lib_pin_name == X"]
+    return [expr {[eco_arrival $out $corner] - [eco_arrival $in $corner]}]
+}
+proc eco_driver_inst {inst} {
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
-        return $hold
     }
-    proc eco_stage_delay {inst corner} {
-        set sta_inst [sta::find_instance [$inst getName]]
-        set in [get_pins -of_objects $sta_inst -filter "lib_pin_name == A"]
-        set out [get_pins -of_objects $sta_inst -filter "lib_pin_name == X"]
-        return [expr {[eco_arrival $out $corner] - [eco_arrival $in $corner]}]
-    }
-    proc eco_driver_inst {inst} {
-        set net [[$inst findITerm A] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                return [$iterm getInst]
-            }
-        }
-        return NULL
-    }
+    return NULL
+}
 
-    set block [ord::get_db_block]
-    set sink_shift [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match core_clk_floor_delay_* [$inst getName]]} {
-            continue
-        }
-        # Chains are walked from their head, the stage that no floor stage drives
-        set driver [eco_driver_inst $inst]
-        if {$driver ne "NULL" && [string match core_clk_floor_delay_* [$driver getName]]} {
-            continue
-        }
-        set chain [list $inst]
-        while 1 {
-            set out [[lindex $chain end] findITerm X]
-            set loads {}
-            foreach iterm [[$out getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [$iterm getInst]
-                }
-            }
-            if {[llength $loads] == 1 && [string match core_clk_floor_delay_* [[lindex $loads 0] getName]]} {
-                lappend chain [lindex $loads 0]
-            } else {
-                break
-            }
-        }
-        set sinks [eco_clock_sinks [lindex $chain 0]]
-        if {![llength $sinks]} {
-            continue
-        }
-        set times [lmap key $sinks {dict get $top_arrival $key}]
-        set latest [tcl::mathfunc::max {*}$times]
-        if {$latest <= $allowed} {
-            continue
-        }
-        # Stages come off from the chain's head while its latest sink is late
-        # and its earliest stays at or after the top's earliest register
-        set earliest [tcl::mathfunc::min {*}$times]
-        set slow 0.0
-        set fast 0.0
-        set stages {}
-        foreach stage $chain {
-            if {$latest - $slow <= $allowed} {
-                break
-            }
-            set stage_slow [eco_stage_delay $stage slow]
-            if {$earliest - $slow - $stage_slow < $top_low} {
-                break
-            }
-            set slow [expr {$slow + $stage_slow}]
-            set fast [expr {$fast + [eco_stage_delay $stage fast]}]
-            lappend stages $stage
-        }
-        set names [lmap stage $stages {$stage getName}]
-        if {![llength $stages]} {
-            puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns, kept: no stage fits above the earliest top register" \
-                [[lindex $chain 0] getName] [llength $sinks] $earliest $latest]
-            continue
-        }
-        set cells {}
-        foreach key $sinks {
-            lappend cells [sta::find_instance [join [lrange [split $key /] 0 end-1] /]]
-        }
-        # Setup of the paths that the sinks capture must absorb the removed
-        # delay. Hold of the paths that they launch must too, or their
-        # endpoints (at most 40, each with 0.8 ns of setup slack) get delay
-        # cells with the hold endpoints above.
-        # Hold is read at the sinks' outputs (eco_sink_hold): find_timing_paths
-        # -from the sinks runs a filtered arrival search of the whole top for
-        # each chain, and on run P24's top, with more than 26 chains to
-        # judge, one such search had not ended after 50 minutes
-        set setup_paths [find_timing_paths -to $cells -path_delay max -group_path_count 1]
-        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-        set hold [eco_sink_hold $cells]
-        set short {}
-        set verdict removed
-        if {$setup < $slow + 0.05} {
-            set verdict "kept (setup)"
-        } elseif {$hold < $fast + 0.03} {
-            set paths [find_timing_paths -from $cells -path_delay min -group_path_count 41 \
-                -endpoint_path_count 1 -slack_max [expr {$fast + 0.03}]]
-            # A later search frees these paths: read their endpoints first
-            set endpoints [lmap path $paths {$path pin}]
-            set path_count [llength $paths]
-            foreach endpoint $endpoints {
-                set setup_end [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
-                if {[llength $setup_end] && [get_property [lindex $setup_end 0] slack] < 0.8} {
-                    set verdict "kept (hold endpoint [get_full_name $endpoint] without setup room)"
-                    break
-                }
-                lappend short [get_full_name $endpoint]
-            }
-            if {$path_count > 40} {
-                set verdict "kept (more than 40 hold endpoints)"
-            }
-        }
-        if {$verdict eq "removed"} {
-            lappend removals {*}$names
-            foreach key $sinks {
-                dict set sink_shift $key $slow
-            }
-            foreach name $short {
-                if {$name ni $hold_edits} {
-                    lappend hold_edits $name
-                }
-            }
-        }
-        puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns; stages %s (%.3f ns slow, %.3f ns fast) %s: hold from them %.4f ns (%d endpoints get delay cells), setup into them %.4f ns" \
-            [[lindex $chain 0] getName] [llength $sinks] $earliest $latest $names $slow $fast $verdict $hold \
-            [expr {$verdict eq "removed" ? [llength $short] : 0}] $setup]
+set block [ord::get_db_block]
+set removals {}
+set sink_shift [dict create]
+foreach inst [$block getInsts] {
+    if {![string match core_clk_floor_delay_* [$inst getName]]} {
+        continue
     }
+    # Chains are walked from their head, the stage that no floor stage drives
+    set driver [eco_driver_inst $inst]
+    if {$driver ne "NULL" && [string match core_clk_floor_delay_* [$driver getName]]} {
+        continue
+    }
+    set chain [list $inst]
+    while 1 {
+        set out [[lindex $chain end] findITerm X]
+        set loads {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match core_clk_floor_delay_* [[lindex $loads 0] getName]]} {
+            lappend chain [lindex $loads 0]
+        } else {
+            break
+        }
+    }
+    set sinks [eco_clock_sinks [lindex $chain 0]]
+    if {![llength $sinks]} {
+        continue
+    }
+    set times [lmap key $sinks {dict get $top_arrival $key}]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest <= $allowed} {
+        continue
+    }
+    # Stages come off from the chain's head while its latest sink is late
+    # and its earliest stays at or after the top's earliest register
+    set earliest [tcl::mathfunc::min {*}$times]
+    set slow 0.0
+    set fast 0.0
+    set stages {}
+    foreach stage $chain {
+        if {$latest - $slow <= $allowed} {
+            break
+        }
+        set stage_slow [eco_stage_delay $stage slow]
+        if {$earliest - $slow - $stage_slow < $top_low} {
+            break
+        }
+        set slow [expr {$slow + $stage_slow}]
+        set fast [expr {$fast + [eco_stage_delay $stage fast]}]
+        lappend stages $stage
+    }
+    set names [lmap stage $stages {$stage getName}]
+    if {![llength $stages]} {
+        puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns, kept: no stage fits above the earliest top register" \
+            [[lindex $chain 0] getName] [llength $sinks] $earliest $latest]
+        continue
+    }
+    set cells {}
+    foreach key $sinks {
+        lappend cells [sta::find_instance [join [lrange [split $key /] 0 end-1] /]]
+    }
+    # Setup of the paths that the sinks capture must absorb the removed
+    # delay. Hold of the paths that they launch must too, or their
+    # endpoints (at most 40, each with 0.8 ns of setup slack) get delay
+    # cells with the hold endpoints above.
+    set setup_paths [find_timing_paths -to $cells -path_delay max -group_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    set hold_paths [find_timing_paths -from $cells -path_delay min -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+    set short {}
+    set verdict removed
+    if {$setup < $slow + 0.05} {
+        set verdict "kept (setup)"
+    } elseif {$hold < $fast + 0.03} {
+        set paths [find_timing_paths -from $cells -path_delay min -group_path_count 41 \
+            -endpoint_path_count 1 -slack_max [expr {$fast + 0.03}]]
+        # A later search frees these paths: read their endpoints first
+        set endpoints [lmap path $paths {$path pin}]
+        set path_count [llength $paths]
+        foreach endpoint $endpoints {
+            set setup_end [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
+            if {[llength $setup_end] && [get_property [lindex $setup_end 0] slack] < 0.8} {
+                set verdict "kept (hold endpoint [get_full_name $endpoint] without setup room)"
+                break
+            }
+            lappend short [get_full_name $endpoint]
+        }
+        if {$path_count > 40} {
+            set verdict "kept (more than 40 hold endpoints)"
+        }
+    }
+    if {$verdict eq "removed"} {
+        lappend removals {*}$names
+        foreach key $sinks {
+            dict set sink_shift $key $slow
+        }
+        foreach name $short {
+            if {$name ni $hold_edits} {
+                lappend hold_edits $name
+            }
+        }
+    }
+    puts [format "eco: floor chain %s, %d sinks, %.3f to %.3f ns; stages %s (%.3f ns slow, %.3f ns fast) %s: hold from them %.4f ns (%d endpoints get delay cells), setup into them %.4f ns" \
+        [[lindex $chain 0] getName] [llength $sinks] $earliest $latest $names $slow $fast $verdict $hold \
+        [expr {$verdict eq "removed" ? [llength $short] : 0}] $setup]
 }
 
 # ----------------------------------------------------------------------------
@@ -714,179 +522,66 @@ if {$top_level} {
 # middle joins the net ahead of its driving buffer, up to three buffers
 # up, where the setup of the paths that it captures and the hold of those
 # that it launches leave room for the gain.
-if {$top_level} {
-    set new_times {}
-    dict for {key arrival} $top_arrival {
-        lappend new_times [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
-    }
-    set new_middle [expr {([tcl::mathfunc::min {*}$new_times] + [tcl::mathfunc::max {*}$new_times]) / 2}]
-    dict for {key arrival} $top_arrival {
-        set slash [string last / $key]
-        set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
-        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set arrival [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
-        if {$arrival <= $new_middle - 0.01} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $key [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        set slow 0.0
-        set fast 0.0
-        set levels 0
-        while {$arrival - $slow > $new_middle - 0.01 && $levels < 3} {
-            set driver ""
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
-            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            # The pin stays at or after the top's earliest register
-            set stage_slow [eco_stage_delay $driver slow]
-            if {$arrival - $slow - $stage_slow < [tcl::mathfunc::min {*}$new_times]} {
-                break
-            }
-            set slow [expr {$slow + $stage_slow}]
-            set fast [expr {$fast + [eco_stage_delay $driver fast]}]
-            set net [[$driver findITerm A] getNet]
-            incr levels
-        }
-        set cell [sta::find_instance [$inst getName]]
-        set setup_paths [find_timing_paths -to $cell -path_delay max -group_path_count 1]
-        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
-        set hold_paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
-        set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
-        set verdict moved
-        if {$arrival - $slow > $new_middle - 0.01} {
-            set verdict "kept (no buffer ahead of it gives the gain)"
-        } elseif {$setup < $slow + 0.05 || $hold < $fast + 0.03} {
-            set verdict "kept (timing)"
-        } else {
-            lappend sram_moves [list $iterm $net]
-        }
-        puts [format "eco: SRAM clock pin %s at %.3f ns against the new middle %.3f ns: %d buffers up (%.3f ns slow, %.3f ns fast) %s; setup into it %.4f ns, hold from it %.4f ns" \
-            $key $arrival $new_middle $levels $slow $fast $verdict $setup $hold]
-    }
+set new_times {}
+dict for {key arrival} $top_arrival {
+    lappend new_times [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
 }
-
-# ----------------------------------------------------------------------------
-# Clock pins over the clock slew limit
-# ----------------------------------------------------------------------------
-
-# Sign-off's clocks check (report.json of the timing run, VVP_ECO_CLOCK_REPORT)
-# names the worst clock pin over its slew limit at each mode and corner. Run
-# P24's top read 154.29 ps against 150 at seven flip-flops of one input-FIFO
-# bank, all on one net behind a sg13g2_buf_4 of the bank gate's subtree. The
-# buffer that drives such a pin's net takes the next drive (buf_4 to buf_8,
-# buf_8 to buf_16); a pin behind any other driver stops the stage.
-set clock_upsizes [dict create]
-if {[info exists ::env(VVP_ECO_CLOCK_REPORT)] && $::env(VVP_ECO_CLOCK_REPORT) ne ""} {
-    set handle [open $::env(VVP_ECO_CLOCK_REPORT)]
-    set text [read $handle]
-    close $handle
-    set block [ord::get_db_block]
-    foreach {- pin_name} [regexp -all -inline \
-            {"status": "fail",\s*"text": "[0-9.]+ ps \(at most [0-9.]+\), (\S+);} $text] {
-        set pin [get_pins -quiet $pin_name]
-        if {[llength $pin] != 1} {
-            error "eco: clock pin $pin_name of the clock slew report not found"
-        }
-        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $drivers] != 1} {
-            error "eco: no single driver of clock pin $pin_name"
-        }
-        set driver [get_cells -of_objects $drivers]
-        set master [get_property $driver ref_name]
-        if {![regexp {^sg13g2_buf_(4|8)$} $master -> drive]} {
-            error "eco: clock pin $pin_name over its slew limit behind $master, which the stage does not size"
-        }
-        dict set clock_upsizes [get_full_name $driver] sg13g2_buf_[expr {2 * $drive}]
-        puts "eco: clock pin $pin_name over its slew limit: [get_full_name $driver] from $master to sg13g2_buf_[expr {2 * $drive}]"
+set new_middle [expr {([tcl::mathfunc::min {*}$new_times] + [tcl::mathfunc::max {*}$new_times]) / 2}]
+set sram_moves {}
+dict for {key arrival} $top_arrival {
+    set slash [string last / $key]
+    set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
     }
-}
-
-# ----------------------------------------------------------------------------
-# Route violations that the flow's detailed route left
-# ----------------------------------------------------------------------------
-
-# The flow's last violation report of the base variant (route_repair.tcl
-# writes it after its own rounds). Run P24's top kept two shorts and two
-# spacing violations on Metal2 inside one sg13g2_a21oi_1, where a leaf delay
-# net of the core clock ran between the access vias of two of its pins,
-# through 16 iterations and three rounds of drawing the nets again on the
-# same placement. A standard cell that covers a violation and has a pin on
-# one of its nets moves two rows away, where legalisation puts it on the
-# nearest free sites; its nets, the violation's nets and the nets of every
-# cell within 2 um of the violation are drawn again. Clock tree cells stay.
-set route_report [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt
-if {![file exists $route_report]} {
-    error "eco: the flow's route violation report $route_report is missing"
-}
-source $::env(VVP_ROOT)/flow/route_repair_read.tcl
-set route_violations [route_repair_read $route_report]
-set route_moves [dict create]
-set route_nets [dict create]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach violation $route_violations {
-    lassign $violation type names box layer
-    set violation_nets {}
-    foreach name $names {
-        set net [route_repair_find_net $block $name]
-        if {$net eq "NULL"} {
-            error "eco: net $name of a route violation not found"
-        }
-        lappend violation_nets $net
-        dict set route_nets [$net getName] $net
+    set arrival [expr {$arrival - ([dict exists $sink_shift $key] ? [dict get $sink_shift $key] : 0.0)}]
+    if {$arrival <= $new_middle - 0.01} {
+        continue
     }
-    lassign $box bx0 by0 bx1 by1
-    set x0 [expr {round(($bx0 - 2) * $dbu)}]
-    set y0 [expr {round(($by0 - 2) * $dbu)}]
-    set x1 [expr {round(($bx1 + 2) * $dbu)}]
-    set y1 [expr {round(($by1 + 2) * $dbu)}]
-    set cx0 [expr {round($bx0 * $dbu)}]
-    set cy0 [expr {round($by0 * $dbu)}]
-    set cx1 [expr {round($bx1 * $dbu)}]
-    set cy1 [expr {round($by1 * $dbu)}]
-    foreach inst [$block getInsts] {
-        set ibox [$inst getBBox]
-        if {[$ibox xMax] < $x0 || [$ibox xMin] > $x1 || [$ibox yMax] < $y0 || [$ibox yMin] > $y1} {
-            continue
-        }
-        if {[[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set on_violation 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            dict set route_nets [$net getName] $net
-            if {$net in $violation_nets} {
-                set on_violation 1
+    set iterm [$inst findITerm [string range $key [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set slow 0.0
+    set fast 0.0
+    set levels 0
+    while {$arrival - $slow > $new_middle - 0.01 && $levels < 3} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
             }
         }
-        set covers [expr {[$ibox xMin] <= $cx1 && [$ibox xMax] >= $cx0 && [$ibox yMin] <= $cy1 && [$ibox yMax] >= $cy0}]
-        set clock_cell [regexp {^(clkbuf|clkload|core_clk|bf_clk|lane_clock|ring_clk|delaybuf|clock_balance)} [$inst getName]]
-        if {$covers && $on_violation && !$clock_cell} {
-            dict set route_moves [$inst getName] $inst
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
         }
+        # The pin stays at or after the top's earliest register
+        set stage_slow [eco_stage_delay $driver slow]
+        if {$arrival - $slow - $stage_slow < [tcl::mathfunc::min {*}$new_times]} {
+            break
+        }
+        set slow [expr {$slow + $stage_slow}]
+        set fast [expr {$fast + [eco_stage_delay $driver fast]}]
+        set net [[$driver findITerm A] getNet]
+        incr levels
     }
-    puts "eco: route violation $type on $layer at $box, nets $names"
+    set cell [sta::find_instance [$inst getName]]
+    set setup_paths [find_timing_paths -to $cell -path_delay max -group_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+    set hold_paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1e9}]
+    set verdict moved
+    if {$arrival - $slow > $new_middle - 0.01} {
+        set verdict "kept (no buffer ahead of it gives the gain)"
+    } elseif {$setup < $slow + 0.05 || $hold < $fast + 0.03} {
+        set verdict "kept (timing)"
+    } else {
+        lappend sram_moves [list $iterm $net]
+    }
+    puts [format "eco: SRAM clock pin %s at %.3f ns against the new middle %.3f ns: %d buffers up (%.3f ns slow, %.3f ns fast) %s; setup into it %.4f ns, hold from it %.4f ns" \
+        $key $arrival $new_middle $levels $slow $fast $verdict $setup $hold]
 }
-if {[llength $route_violations] && ![dict size $route_moves]} {
-    error "eco: [llength $route_violations] route violations left by the flow, and no cell to move at them"
-}
-puts "eco: [llength $route_violations] route violations left by the flow, cells to move: [dict keys $route_moves]"
 
-if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]
-        && ![llength $shrinks] && ![llength $route_violations] && ![dict size $clock_upsizes]} {
-    error "eco: no violated path, no pin over its limit, no hold endpoint under the margin, no late register and no route violation"
+if {[dict size $weak] == 0 && ![llength $hold_edits] && ![llength $removals] && ![llength $sram_moves]} {
+    error "eco: no violated path, no pin over its limit, no hold endpoint under the margin and no late register"
 }
 if {[info exists ::env(VVP_ECO_DRY_RUN)] && $::env(VVP_ECO_DRY_RUN)} {
     puts "eco: dry run, no edit made and nothing written"
@@ -919,7 +614,7 @@ set touched [dict create]
 set added 0
 dict for {name entry} $weak {
     lassign $entry pin master cap
-    set inst [eco_find_inst $block $name]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: instance $name of the report not found"
     }
@@ -950,22 +645,6 @@ dict for {name entry} $weak {
         $name $pin $master $cap [llength $loads] $added]
 }
 
-set shrink_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-foreach name $shrinks {
-    set inst [eco_find_inst $block $name]
-    if {$inst eq "NULL"} {
-        error "eco: delay cell $name not found"
-    }
-    $inst swapMaster $shrink_master
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-puts "eco: [llength $shrinks] delay cells shrunk"
-
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set held 0
 foreach name $hold_edits {
@@ -990,7 +669,7 @@ foreach name $hold_edits {
 # A removed stage's loads join the net on its input
 set removed 0
 foreach name $removals {
-    set inst [eco_find_inst $block $name]
+    set inst [$block findInst $name]
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm X] getNet]
     foreach iterm [$out_net getITerms] {
@@ -1014,70 +693,12 @@ foreach move $sram_moves {
     dict set touched [$net getName] $net
 }
 puts "eco: $held hold delay cells, $removed floor delay stages removed, [llength $sram_moves] SRAM clock pins moved up"
-
-# Clock buffers sized up; legalisation moves them where they grow into a
-# neighbour
-dict for {name master_name} $clock_upsizes {
-    set inst [eco_find_inst $block $name]
-    if {$inst eq "NULL"} {
-        error "eco: clock buffer $name not found"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master_name]
-    $inst setPlacementStatus PLACED
-    set index [lsearch -exact $locked [$inst getName]]
-    if {$index >= 0} {
-        set locked [lreplace $locked $index $index]
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-puts "eco: [dict size $clock_upsizes] clock buffers sized up"
-
-# Cells at route violations: two rows up, or down where the core ends. A
-# locked stand-in of the same master holds the old sites through
-# legalisation, which would otherwise put the cell back on them (trial on
-# run P20's top), and is removed after it.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-set stand_ins {}
-dict for {name inst} $route_moves {
-    lassign [$inst getLocation] x y
-    set stand_in [odb::dbInst_create $block [$inst getMaster] eco_stand_in_[llength $stand_ins]]
-    $stand_in setOrient [$inst getOrient]
-    $stand_in setLocation $x $y
-    $stand_in setPlacementStatus LOCKED
-    lappend stand_ins $stand_in
-    set new_y [expr {$y + 2 * $row_height}]
-    if {$new_y + [[$inst getMaster] getHeight] > [$core yMax]} {
-        set new_y [expr {$y - 2 * $row_height}]
-    }
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $new_y
-    set index [lsearch -exact $locked $name]
-    if {$index >= 0} {
-        set locked [lreplace $locked $index $index]
-    }
-}
-dict for {name net} $route_nets {
-    dict set touched $name $net
-}
 global_connect
 
 detailed_placement
-foreach stand_in $stand_ins {
-    odb::dbInst_destroy $stand_in
-}
 check_placement -verbose
-dict for {name inst} $route_moves {
-    lassign [$inst getLocation] x y
-    puts [format "eco: %s moved from a route violation to (%.2f, %.2f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
 foreach name $locked {
-    set inst [eco_find_inst $block $name]
+    set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
     }
@@ -1133,23 +754,6 @@ global_route -end_incremental
 # The rerouted nets broke the antenna rule twice in run P9
 repair_antennas -iterations 3
 check_placement -verbose
-
-# The antenna repair leaves its global-route wires on the redrawn nets, and
-# the router then takes them for existing routing, pin stubs included. Those
-# wires are destroyed again, so that every redrawn net starts from its guides
-# and its pins' access points. In run P19 the stub on the SCD pin of
-# u_in_fifo3.u_read_pointer_sync.q[2] ended at x = 1259.88 um, in the
-# first iteration's worker left of x = 1260.00 um, while every access point
-# of the pin lay right of that edge (DRT-1231).
-set stale 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stale
-    }
-}
-puts "eco: $stale global-route wires of the antenna repair destroyed"
 
 # The router stops with DRT-1231 on a pin without an access point, also
 # on nets that the edit did not touch (run P18: a scan data pin of a

@@ -17,9 +17,6 @@ HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 HANDOFF_TOP_RESULTS  = $(FLOW_BUILD)/vvp/results/ihp-sg13g2/vvp/$(HANDOFF_TOP_VARIANT)
 HANDOFF_TOP_SIGNOFF  = $(HANDOFF_SIGNOFF)/vvp
 HANDOFF_TOP_DONE     = $(FLOW_STAMP)/top-$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)),$(HANDOFF_TOP_VARIANT),final).done
-# The partition's views likewise come from the variant that make signoff
-# chose and signed off into build/signoff/vvp_lane
-HANDOFF_LANE_RESULTS = $(LANE_FINAL_RESULTS)
 HANDOFF_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CHECK    = CHECK_THREADS=$(HANDOFF_THREADS) $(VVP_ROOT)/scripts/run_check.sh
@@ -64,10 +61,10 @@ handoff-views:
 	done; done
 
 # Partition
-	cp $(HANDOFF_LANE_RESULTS)/vvp_lane.lef $(HANDOFF)/vvp_lane/
-	cp $(HANDOFF_LANE_RESULTS)/6_final.gds $(HANDOFF)/vvp_lane/vvp_lane.gds
-	cp $(HANDOFF_LANE_RESULTS)/vvp_lane_slow.lib $(HANDOFF_LANE_RESULTS)/vvp_lane_typ.lib \
-	   $(HANDOFF_LANE_RESULTS)/vvp_lane_fast.lib $(HANDOFF)/vvp_lane/
+	cp $(LANE_RESULTS)/vvp_lane.lef $(HANDOFF)/vvp_lane/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/vvp_lane/vvp_lane.gds
+	cp $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_slow.lib $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_typ.lib \
+	   $(FLOW_BUILD)/vvp_lane/abstract/vvp_lane_fast.lib $(HANDOFF)/vvp_lane/
 
 # PLL
 	cp $(VVP_ROOT)/views/pll/vvp_pll.lef $(VVP_ROOT)/views/pll/vvp_pll_slow.lib \
@@ -78,11 +75,11 @@ handoff-views:
 # Top GDS with the partition, SRAM and PLL layouts
 	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/vvp/vvp.gds \
 	    $(HANDOFF)/vvp/empty_cells.txt '$(TOP_GDS_ALLOW_EMPTY)' \
-	    $(HANDOFF_LANE_RESULTS)/6_final.gds $(SRAM_KIT)/gds/$(SRAM_2P).gds $(SRAM_KIT)/gds/$(SRAM_1P).gds \
+	    $(LANE_RESULTS)/6_final.gds $(SRAM_KIT)/gds/$(SRAM_2P).gds $(SRAM_KIT)/gds/$(SRAM_1P).gds \
 	    $(HANDOFF)/vvp_pll/vvp_pll.gds
 
 # Netlists and parasitics
-	HANDOFF_ODB=$(HANDOFF_LANE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp_lane \
+	HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp_lane \
 	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp_lane/netlist.log
 	HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF)/vvp \
 	    $(HANDOFF_OPENROAD) $(VVP_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/vvp/netlist.log
@@ -93,7 +90,7 @@ handoff-views:
 
 # Constraints of each mode
 	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LANE_SLOW_LIBS)" HANDOFF_ODB=$(HANDOFF_LANE_RESULTS)/6_final.odb \
+	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LANE_SLOW_LIBS)" HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
 	    HANDOFF_SPEF=$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp_lane.sdc \
 	    HANDOFF_DIR=$(HANDOFF)/vvp_lane $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
 	        > $(HANDOFF)/vvp_lane/sdc_$$mode.log || exit 1; \
@@ -132,12 +129,8 @@ handoff-check:
 # Manifest
 # ============================================================================
 
-HANDOFF_VARIANTS = $(if $(filter-out base,$(HANDOFF_TOP_VARIANT) $(LANE_VARIANT)), \
-                   (top $(HANDOFF_TOP_VARIANT), lane $(LANE_VARIANT)))
-
 handoff-manifest:
-	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) \
-	    '$(HANDOFF_RUN)$(HANDOFF_VARIANTS)' $(LANE_VARIANT)
+	$(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/handoff_manifest.py $(VVP_ROOT) $(HANDOFF) '$(HANDOFF_RUN)$(if $(filter-out base,$(HANDOFF_TOP_VARIANT)), (top $(HANDOFF_TOP_VARIANT)))'
 
 # ============================================================================
 # Pin table of the integration notes (committed)

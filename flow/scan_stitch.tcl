@@ -39,25 +39,6 @@ proc scan_stitch::port_net {block name} {
     return $net
 }
 
-# Net that a scan input port reaches past any chain of single buffers.
-# Timing-driven placement repeats long scan nets from the south-edge ports
-# to the partitions' corner pins.
-proc scan_stitch::input_reach {block name} {
-    set net [scan_stitch::port_net $block $name]
-    while {1} {
-        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] \
-            {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-        if {[llength $loads] != 1 || ![scan_stitch::is_buffer [[lindex $loads 0] getInst]]} {
-            return $net
-        }
-        set output [[[lindex $loads 0] getInst] findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            return $net
-        }
-        set net [$output getNet]
-    }
-}
-
 # Input pin that a scan output port really takes its value from: the port
 # itself or the first buffer towards it. Its old driver is a tie cell.
 proc scan_stitch::output_sink {block name} {
@@ -89,67 +70,6 @@ proc scan_stitch::connect {pin net} {
         $pin disconnect
     }
     $pin connect $net
-}
-
-# Partition pin on a net, or NULL
-proc scan_stitch::partition_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc scan_stitch::centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc scan_stitch::distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc scan_stitch::place_of {inst} {
-    return [scan_stitch::centre [$inst getBBox]]
-}
-
-# A chain must not end on a synchronizer: move the last other flip-flop to
-# the end.
-proc scan_stitch::clear_end {members sync_paths chain} {
-    set position [expr {[llength $members] - 1}]
-    while {$position >= 0} {
-        set name [string map {\\ ""} [[lindex $members $position] getName]]
-        set in_sync 0
-        foreach path $sync_paths {
-            if {[string first "$path." $name] == 0} {
-                set in_sync 1
-            }
-        }
-        if {!$in_sync} {
-            break
-        }
-        incr position -1
-    }
-    if {$position < 0} {
-        error "scan stitching: chain $chain holds only synchronizer stages"
-    }
-    set tail [lindex $members $position]
-    set members [lreplace $members $position $position]
-    lappend members $tail
-    return $members
-}
-
-proc scan_stitch::link {members previous scan_enable block} {
-    foreach inst $members {
-        scan_stitch::connect [$inst findITerm SCE] $scan_enable
-        scan_stitch::connect [$inst findITerm SCD] $previous
-        set q [$inst findITerm Q]
-        if {[$q getNet] eq "NULL"} {
-            $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        }
-        set previous [$q getNet]
-    }
-    return $previous
 }
 
 # Flip-flop order along rows 50 um tall, alternating direction
@@ -225,109 +145,52 @@ dict for {clock_name chains} $chains_of {
         error "scan stitching: $count flip-flops on $clock_name need more than $chain_count chains of $limit"
     }
 
-    # Chains whose ports are wired to a partition carry its own chain, and
-    # the flip-flops here are spliced in behind it, between its scan output
-    # and the scan_out port. Ahead of it they would change what the
-    # partition's scan inputs see with scan_en low, which equivalence
-    # compares. The partition chains of one clock have equal lengths, so a
-    # clock takes either such chains only or chains of its own only.
-    set partition_chains {}
-    foreach chain $chains {
-        set sink [scan_stitch::output_sink $block "scan_out\[$chain\]"]
-        set exit NULL
-        foreach iterm [[$sink getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-                set exit $iterm
-            }
-        }
-        set entry [scan_stitch::partition_pin [scan_stitch::input_reach $block "scan_in\[$chain\]"]]
-        if {($entry eq "NULL") != ($exit eq "NULL")} {
-            set reach [scan_stitch::input_reach $block "scan_in\[$chain\]"]
-            set reach_loads [lmap iterm [$reach getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-            set sink_net [$sink getNet]
-            set sink_pins [lmap iterm [$sink_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-            error "scan stitching: only one end of chain $chain meets a partition (scan_in reaches [$reach getName]: $reach_loads; scan_out from [$sink_net getName]: $sink_pins)"
-        }
-        if {$exit ne "NULL"} {
-            dict set partition_chains $chain [list $exit $sink]
-        }
-    }
-    if {[dict size $partition_chains] != 0 && [dict size $partition_chains] != $chain_count} {
-        error "scan stitching: $clock_name mixes partition chains and chains of its own"
-    }
-
-    # Equal shares in placement order
-    set groups {}
     set start 0
     for {set k 0} {$k < $chain_count} {incr k} {
         set end [expr {($count * ($k + 1)) / $chain_count}]
-        lappend groups [lrange $flops $start [expr {$end - 1}]]
+        set members [lrange $flops $start [expr {$end - 1}]]
         set start $end
-    }
+        set chain [lindex $chains $k]
 
-    # Each share goes to the free partition chain nearest its middle,
-    # closest pairs first
-    set owner {}
-    if {[dict size $partition_chains] != 0} {
-        set pairs {}
-        for {set k 0} {$k < $chain_count} {incr k} {
-            set group [lindex $groups $k]
-            set middle [scan_stitch::place_of [lindex $group [expr {[llength $group] / 2}]]]
-            dict for {chain pins} $partition_chains {
-                set pin [scan_stitch::centre [[lindex $pins 0] getBBox]]
-                lappend pairs [list [scan_stitch::distance $middle $pin] $k $chain]
+        # A chain must not end on a synchronizer: move the last other
+        # flip-flop to the end.
+        set last [lindex $members end]
+        set position [expr {[llength $members] - 1}]
+        while {$position >= 0} {
+            set name [string map {\\ ""} [[lindex $members $position] getName]]
+            set in_sync 0
+            foreach path $sync_paths {
+                if {[string first "$path." $name] == 0} {
+                    set in_sync 1
+                }
             }
-        }
-        set taken {}
-        foreach pair [lsort -integer -index 0 $pairs] {
-            lassign $pair gap k chain
-            if {[dict exists $owner $k] || [dict exists $taken $chain]} {
-                continue
+            if {!$in_sync} {
+                break
             }
-            dict set owner $k $chain
-            dict set taken $chain 1
+            incr position -1
         }
-    }
-
-    for {set k 0} {$k < $chain_count} {incr k} {
-        set members [lindex $groups $k]
-        if {[dict size $partition_chains] == 0} {
-            set chain [lindex $chains $k]
-            set members [scan_stitch::clear_end $members $sync_paths $chain]
-            set previous [scan_stitch::link $members [scan_stitch::port_net $block "scan_in\[$chain\]"] $scan_enable $block]
-            scan_stitch::connect [scan_stitch::output_sink $block "scan_out\[$chain\]"] $previous
-            puts $report "$chain $clock_name [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
-            puts [format "Scan chain %2d  %-10s %4d flip-flops" $chain $clock_name [llength $members]]
-            continue
+        if {$position < 0} {
+            error "scan stitching: chain $chain holds only synchronizer stages"
         }
+        set tail [lindex $members $position]
+        set members [lreplace $members $position $position]
+        lappend members $tail
 
-        # Run from the partition's scan output to the scan_out port in the
-        # direction with the shorter wire
-        set chain [dict get $owner $k]
-        lassign [dict get $partition_chains $chain] exit sink
-        set exit_place [scan_stitch::centre [$exit getBBox]]
-        set out_port [scan_stitch::centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
-        set best {}
-        foreach order [list $members [lreverse $members]] {
-            set head [scan_stitch::place_of [lindex $order 0]]
-            set tail [scan_stitch::place_of [lindex $order end]]
-            set wire [expr {[scan_stitch::distance $exit_place $head] + [scan_stitch::distance $tail $out_port]}]
-            if {$best eq "" || $wire < [lindex $best 0]} {
-                set best [list $wire $order]
+        set previous [scan_stitch::port_net $block "scan_in\[$chain\]"]
+        foreach inst $members {
+            scan_stitch::connect [$inst findITerm SCE] $scan_enable
+            scan_stitch::connect [$inst findITerm SCD] $previous
+            set q [$inst findITerm Q]
+            if {[$q getNet] eq "NULL"} {
+                $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
             }
+            set previous [$q getNet]
         }
-        set members [scan_stitch::clear_end [lindex $best 1] $sync_paths $chain]
-        set previous [scan_stitch::link $members [$exit getNet] $scan_enable $block]
-        scan_stitch::connect $sink $previous
 
-        # The row names the flip-flops here only and the partition chain
-        # they follow
-        set partition [[$exit getInst] getName]
-        if {![regexp {\[(\d+)\]$} [[$exit getMTerm] getName] -> partition_chain]} {
-            error "scan stitching: chain $chain meets [[$exit getMTerm] getName] of $partition"
-        }
-        puts $report "$chain $clock_name [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName] $partition $partition_chain"
-        puts [format "Scan chain %2d  %-10s %4d flip-flops behind %s chain %d" $chain $clock_name [llength $members] $partition $partition_chain]
+        scan_stitch::connect [scan_stitch::output_sink $block "scan_out\[$chain\]"] $previous
+
+        puts $report "$chain $clock_name [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+        puts [format "Scan chain %2d  %-10s %4d flip-flops" $chain $clock_name [llength $members]]
     }
 }
 close $report

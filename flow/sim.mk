@@ -4,24 +4,19 @@
 
 # Each target takes the newer of the level's routed netlist and placed
 # database, because a rerun of placement leaves the old 6_final.v in place
-# until finishing. The lane's routed netlist is that of the variant that
-# make signoff chose, while its placed database and chain list stay in
-# base, which the ECO stage keeps. Any of the paths can be given on the
-# command line.
+# until finishing. Any of the paths can be given on the command line.
 
 SIM_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIM_BUILD := $(SIM_ROOT)/build/sim
 PYTHON3   ?= python3
 
-LANE_RESULTS       ?= $(SIM_ROOT)/build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base
-LANE_FINAL_RESULTS ?= $(SIM_ROOT)/build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$(LANE_VARIANT)
-TOP_RESULTS        ?= $(SIM_ROOT)/build/flow/vvp/results/ihp-sg13g2/vvp/base
+LANE_RESULTS ?= $(SIM_ROOT)/build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base
+TOP_RESULTS  ?= $(SIM_ROOT)/build/flow/vvp/results/ihp-sg13g2/vvp/base
 
-# $(1) routed results, $(2) placed results
-newest_netlist = $(or $(firstword $(shell ls -t $(1)/6_final.v $(2)/3_place.odb 2>/dev/null)),$(2)/3_place.odb)
+newest_netlist = $(or $(firstword $(shell ls -t $(1)/6_final.v $(1)/3_place.odb 2>/dev/null)),$(1)/3_place.odb)
 
-LANE_SIM_NETLIST ?= $(call newest_netlist,$(LANE_FINAL_RESULTS),$(LANE_RESULTS))
-TOP_SIM_NETLIST  ?= $(call newest_netlist,$(TOP_RESULTS),$(TOP_RESULTS))
+LANE_SIM_NETLIST ?= $(call newest_netlist,$(LANE_RESULTS))
+TOP_SIM_NETLIST  ?= $(call newest_netlist,$(TOP_RESULTS))
 LANE_SCAN_CHAINS ?= $(LANE_RESULTS)/scan_chains.txt
 TOP_SCAN_CHAINS  ?= $(TOP_RESULTS)/scan_chains.txt
 
@@ -31,9 +26,9 @@ SCAN_SIMULATORS ?= verilator icarus
 RESET_TOP_DESIGN  ?= $(if $(wildcard $(TOP_SIM_NETLIST)),$(TOP_SIM_NETLIST),rtl)
 RESET_LANE_DESIGN ?= $(LANE_SIM_NETLIST)
 
-.PHONY: sim scan-sim-lane scan-sim-top scan-balance reset-sim-lane reset-sim-top
+.PHONY: sim scan-sim-lane scan-sim-top reset-sim-lane reset-sim-top
 
-sim: scan-sim-lane scan-sim-top scan-balance reset-sim-lane reset-sim-top
+sim: scan-sim-lane scan-sim-top reset-sim-lane reset-sim-top
 
 # ============================================================================
 # Scan shift
@@ -49,12 +44,6 @@ scan-sim-top:
 	    --netlist $(TOP_SIM_NETLIST) --chains $(TOP_SCAN_CHAINS) \
 	    --lane-netlist $(LANE_SIM_NETLIST) --lane-chains $(LANE_SCAN_CHAINS) \
 	    --simulator $(SCAN_SIMULATORS) --work $(SIM_BUILD)/scan_top
-
-# Longest chain of each clock at most 10% over the clock's mean, through
-# the lanes
-scan-balance:
-	@$(PYTHON3) $(SIM_ROOT)/scripts/scan_balance.py --label $@ \
-	    --chains $(TOP_SCAN_CHAINS) --lane-chains $(LANE_SCAN_CHAINS)
 
 # ============================================================================
 # Reset

@@ -386,7 +386,6 @@ module vvp (
     vvp_merger u_merger (
         .core_clk     (core_clk),
         .rst_n        (core_reset_n),
-        .scan_en      (scan_en),
         .rd_valid     (lane_rd_valid),
         .rd_data      (lane_rd_data),
         .rd_last      (lane_rd_last),

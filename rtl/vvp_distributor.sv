@@ -227,8 +227,8 @@ module vvp_distributor (
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic [STAGES-1:0] stage_valid;
-        logic [STAGES-1:0][3:0]  stage_flags;
-        logic [STAGES-1:0][15:0] stage_data;
+        logic [3:0]        stage_flags [STAGES];
+        logic [15:0]       stage_data [STAGES];
         logic              geometry_clk;
         logic [63:0]       geometry;
 
@@ -249,32 +249,10 @@ module vvp_distributor (
             stage_flags[0][3:1] <= fifo_head_flags[4*lane+1 +: 3];
             stage_flags[0][0]   <= marker_pop ? frame_end : fifo_head_flags[4*lane];
             stage_data[0]       <= fifo_head_data[16*lane +: 16];
-        end
-
-        // Later stages and the lane port
-        // Each stage loads only behind a valid word, since the stream holds
-        // for most cycles of the workload (sign-off power report, run P19).
-        // The lane takes its port word only with in_valid. Stage 0 stays free
-        // to keep the late pop decision off a gate enable.
-        logic [STAGES:1] stage_clk;
-
-        for (genvar i = 1; i <= STAGES; i++) begin : g_stage
-            vvp_clock_gate u_gate (
-                .clk         (core_clk),
-                .enable      (stage_valid[i-1]),
-                .test_enable (scan_en),
-                .gated_clk   (stage_clk[i])
-            );
-        end
-
-        for (genvar i = 1; i < STAGES; i++) begin : g_stage_data
-            always_ff @(posedge stage_clk[i]) begin
+            for (int i = 1; i < STAGES; i++) begin
                 stage_flags[i] <= stage_flags[i-1];
                 stage_data[i]  <= stage_data[i-1];
             end
-        end
-
-        always_ff @(posedge stage_clk[STAGES]) begin
             lane_in_flags[4*lane +: 4]  <= stage_flags[STAGES-1];
             lane_in_data[16*lane +: 16] <= stage_data[STAGES-1];
         end

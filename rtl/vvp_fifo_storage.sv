@@ -3,23 +3,20 @@
 // ============================================================================
 
 module vvp_fifo_storage #(
-    parameter int WIDTH = 28,
-    parameter int BANKS = 1
+    parameter int WIDTH = 28
 ) (
-    input  logic                        write_clk,
-    input  logic                        scan_en,
-    input  logic                        write,
-    input  logic [4:0]                  write_address,
-    input  logic [BANKS-1:0][WIDTH-1:0] write_data,
-    input  logic [4:0]                  read_address,
-    output logic [WIDTH-1:0]            read_data
+    input  logic             write_clk,
+    input  logic             scan_en,
+    input  logic             write,
+    input  logic [4:0]       write_address,
+    input  logic [WIDTH-1:0] write_data,
+    input  logic [4:0]       read_address,
+    output logic [WIDTH-1:0] read_data
 );
-
-    localparam int BANK_ENTRIES = 32 / BANKS;
 
     logic [WIDTH-1:0] entry [32];
 
-    // Entries, each on its bank's write data
+    // Entries
     for (genvar i = 0; i < 32; i++) begin : g_entry
         logic             entry_clk;
         logic [WIDTH-1:0] value;
@@ -32,7 +29,7 @@ module vvp_fifo_storage #(
         );
 
         always_ff @(posedge entry_clk) begin
-            value <= write_data[i / BANK_ENTRIES];
+            value <= write_data;
         end
 
         assign entry[i] = value;

@@ -31,6 +31,7 @@ module vvp_in_fifo (
 
     logic        bf_valid_q;
     logic        ready_previous;
+    logic [27:0] word_q;
     logic        write;
 
     logic [5:0]  write_binary;
@@ -84,31 +85,8 @@ module vvp_in_fifo (
         end
     end
 
-    // Banked port word
-    // The port word has one register for each bank of 8 storage entries,
-    // loaded only for a word that can be written into that bank at the next
-    // edge. A single word register would toggle the data pins of all 32
-    // entries on every arriving word, the largest share of the FIFO's power
-    // (sign-off power report, run P19).
-    logic [5:0]       write_binary_next;
-    logic [1:0]       word_bank;
-    logic [3:0]       bank_clk;
-    logic [3:0][27:0] bank_word;
-
-    assign write_binary_next = write_clear ? 6'd0 : write_binary + {5'd0, write};
-    assign word_bank         = write_binary_next[4:3];
-
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-        vvp_clock_gate u_gate (
-            .clk         (bf_clk),
-            .enable      (bf_valid && bf_ready && (word_bank == 2'(b))),
-            .test_enable (scan_en),
-            .gated_clk   (bank_clk[b])
-        );
-
-        always_ff @(posedge bank_clk[b]) begin
-            bank_word[b] <= {bf_flags, bf_law, bf_data};
-        end
+    always_ff @(posedge bf_clk) begin
+        word_q <= {bf_flags, bf_law, bf_data};
     end
 
     assign write = bf_valid_q && ready_previous && !write_flush;
@@ -156,14 +134,13 @@ module vvp_in_fifo (
     // ------------------------------------------------------------------------
 
     vvp_fifo_storage #(
-        .WIDTH (28),
-        .BANKS (4)
+        .WIDTH (28)
     ) u_storage (
         .write_clk     (bf_clk),
         .scan_en       (scan_en),
         .write         (write),
         .write_address (write_binary[4:0]),
-        .write_data    (bank_word),
+        .write_data    (word_q),
         .read_address  (read_binary[4:0]),
         .read_data     (storage_data)
     );

@@ -5,7 +5,6 @@
 module vvp_merger (
     input  logic         core_clk,
     input  logic         rst_n,
-    input  logic         scan_en,
 
     // Lane readout ports, lane k in slice k
     input  logic [3:0]   rd_valid,
@@ -37,11 +36,6 @@ module vvp_merger (
     logic         merged_last;
     logic         in_readout;
 
-    logic         boundary_clk;
-    logic         pair_clk;
-    logic         merged_clk;
-    logic         spine_clk;
-
     // ------------------------------------------------------------------------
     // Boundary registers
     // ------------------------------------------------------------------------
@@ -54,17 +48,7 @@ module vvp_merger (
         end
     end
 
-    // The data registers of every stage load only behind a valid word, since
-    // the merger holds for most cycles of the workload (sign-off power
-    // report, run P19). Each consumer masks or qualifies them by its valid.
-    vvp_clock_gate u_boundary_gate (
-        .clk         (core_clk),
-        .enable      (|rd_valid),
-        .test_enable (scan_en),
-        .gated_clk   (boundary_clk)
-    );
-
-    always_ff @(posedge boundary_clk) begin
+    always_ff @(posedge core_clk) begin
         lane_data <= rd_data;
         lane_last <= rd_last;
     end
@@ -100,14 +84,7 @@ module vvp_merger (
         end
     end
 
-    vvp_clock_gate u_pair_gate (
-        .clk         (core_clk),
-        .enable      (|lane_valid),
-        .test_enable (scan_en),
-        .gated_clk   (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
+    always_ff @(posedge core_clk) begin
         pair_data[0] <= pair_maximum[0];
         pair_data[1] <= pair_maximum[1];
         pair_last    <= |(lane_last & lane_valid);
@@ -129,15 +106,8 @@ module vvp_merger (
         end
     end
 
-    vvp_clock_gate u_merged_gate (
-        .clk         (core_clk),
-        .enable      (pair_valid),
-        .test_enable (scan_en),
-        .gated_clk   (merged_clk)
-    );
-
     for (genvar b = 0; b < 4; b++) begin : g_final_byte
-        always_ff @(posedge merged_clk) begin
+        always_ff @(posedge core_clk) begin
             if (pair_data[1][8*b +: 8] > pair_data[0][8*b +: 8]) begin
                 merged_data[8*b +: 8] <= pair_data[1][8*b +: 8];
             end else begin
@@ -146,7 +116,7 @@ module vvp_merger (
         end
     end
 
-    always_ff @(posedge merged_clk) begin
+    always_ff @(posedge core_clk) begin
         merged_first <= !in_readout;
         merged_last  <= pair_last;
     end
@@ -163,14 +133,7 @@ module vvp_merger (
         end
     end
 
-    vvp_clock_gate u_spine_gate (
-        .clk         (core_clk),
-        .enable      (merged_valid),
-        .test_enable (scan_en),
-        .gated_clk   (spine_clk)
-    );
-
-    always_ff @(posedge spine_clk) begin
+    always_ff @(posedge core_clk) begin
         write_first <= merged_first;
         write_last  <= merged_last;
         write_data  <= merged_data;

@@ -141,11 +141,11 @@ proc clock_root {inst} {
 
 if {$design eq "vvp_lane"} {
     set target [dict create \
-        die {1885.44 861.84} min_layer Metal2 max_layer Metal5 supply_layer TopMetal1 \
+        die {1900.80 861.84} min_layer Metal2 max_layer Metal5 supply_layer TopMetal1 \
         chains 8 utilization 52.0]
 } elseif {$design eq "vvp"} {
     set target [dict create \
-        die {4049.28 2022.30} min_layer Metal2 max_layer TopMetal1 supply_layer TopMetal2 \
+        die {4080.00 2041.20} min_layer Metal2 max_layer TopMetal1 supply_layer TopMetal2 \
         chains 16]
 } else {
     error "check_floorplan: no targets for $design"
@@ -423,12 +423,9 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
 }
 check [expr {$chain_count == [dict get $target chains]}] "scan chain count" "$chain_count of [dict get $target chains]"
 
-# At the top, lane k takes scan bits 16+8k to 23+8k. The top's flip-flops
-# of the lane chain's clock follow it, from the lane's scan_out pin to the
-# scan_out port.
+# At the top, lane k takes scan bits 16+8k to 23+8k
 if {$design eq "vvp"} {
     set unwired {}
-    set joined 0
     foreach lane [instances_of vvp_lane] k {0 1 2 3} {
         for {set bit 0} {$bit < 8} {incr bit} {
             set chain [expr {16 + 8 * $k + $bit}]
@@ -436,29 +433,14 @@ if {$design eq "vvp"} {
             set lane_out [[$lane findITerm "scan_out\[$bit\]"] getNet]
             set top_in [$block findBTerm "scan_in\[$chain\]"]
             set top_out [$block findBTerm "scan_out\[$chain\]"]
-            if {$top_in eq "NULL" || $top_out eq "NULL" || [source_net $lane_in] ne [$top_in getNet]} {
-                lappend unwired $chain
-                continue
-            }
-            set members {}
-            set tail $lane_out
-            set loads [scan_loads $lane_out]
-            while {[llength $loads] == 1 && [llength $members] <= $scan_flops} {
-                set flop [lindex $loads 0]
-                lappend members $flop
-                set tail [[$flop findITerm Q] getNet]
-                set loads [scan_loads $tail]
-            }
-            set roots [lsort -unique [lmap flop $members {clock_root $flop}]]
-            if {[source_net [$top_out getNet]] ne $tail || [llength $roots] > 1} {
+            if {$top_in eq "NULL" || $top_out eq "NULL"
+                || [source_net $lane_in] ne [$top_in getNet]
+                || [source_net [$top_out getNet]] ne $lane_out} {
                 lappend unwired $chain
             }
-            incr on_chains [llength $members]
-            incr joined [llength $members]
         }
     }
-    check [expr {![llength $unwired]}] "lane chains on scan bits 16 to 47" \
-        "[llength $unwired] miswired [lrange $unwired 0 4], $joined top flip-flops behind them"
+    check [expr {![llength $unwired]}] "lane chains on scan bits 16 to 47" "[llength $unwired] miswired [lrange $unwired 0 4]"
 }
 check [expr {$on_chains == $scan_flops}] "every scan flip-flop on a chain" "$on_chains of $scan_flops"
 

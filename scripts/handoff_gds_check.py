@@ -16,7 +16,7 @@ from pathlib import Path
 import klayout.db as db
 
 TOP = "vvp"
-DIE_UM = (4049.28, 2022.3)
+DIE_UM = (4080.0, 2041.2)
 PLACED = {"vvp_lane": 4, "vvp_pll": 1, "RM_IHPSG13_1P_256x64_c2_bm_bist": 1}
 BELOW = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 16}
 NAME = "hand-off GDS"

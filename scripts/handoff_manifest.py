@@ -23,15 +23,14 @@ import sys
 from pathlib import Path
 
 TOP_RESULTS = "build/flow/vvp/results/ihp-sg13g2/vvp/base"
-LANE_RESULTS_ROOT = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane"
+LANE_RESULTS = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 CHECKS = ("handoff-budgets", "handoff-readback-slow", "handoff-readback-typ",
           "handoff-readback-fast", "handoff-gds")
 
 
-def views(lane_variant):
+def views():
     """(file, view, made by, source, level whose sign-off judged the source)"""
-    lane_results = f"{LANE_RESULTS_ROOT}/{lane_variant}"
     rows = [
         ("vvp/vvp.gds", "top GDS, partitions, SRAMs and PLL stand-in merged", "scripts/handoff_gds.py",
          f"{TOP_RESULTS}/6_final.gds", "vvp"),
@@ -42,13 +41,13 @@ def views(lane_variant):
          f"{TOP_RESULTS}/6_final.odb", "vvp"),
         ("vvp/vvp_func.sdc", "top SDC, func mode", "flow/write_sdc.tcl", "constraints/vvp.sdc", "vvp"),
         ("vvp/vvp_shift.sdc", "top SDC, shift mode", "flow/write_sdc.tcl", "constraints/vvp.sdc", "vvp"),
-        ("vvp_lane/vvp_lane.gds", "partition GDS", "copy", f"{lane_results}/6_final.gds", "vvp_lane"),
+        ("vvp_lane/vvp_lane.gds", "partition GDS", "copy", f"{LANE_RESULTS}/6_final.gds", "vvp_lane"),
         ("vvp_lane/vvp_lane.lef", "partition LEF abstract", "flow/abstract.tcl",
-         f"{lane_results}/vvp_lane.lef", "vvp"),
+         f"{LANE_RESULTS}/vvp_lane.lef", "vvp"),
         ("vvp_lane/vvp_lane.v", "partition netlist", "scripts/handoff_netlist.tcl",
-         f"{lane_results}/6_final.odb", "vvp_lane"),
+         f"{LANE_RESULTS}/6_final.odb", "vvp_lane"),
         ("vvp_lane/vvp_lane.pg.v", "partition netlist with supply pins", "scripts/handoff_netlist.tcl",
-         f"{lane_results}/6_final.odb", "vvp_lane"),
+         f"{LANE_RESULTS}/6_final.odb", "vvp_lane"),
         ("vvp_lane/vvp_lane_func.sdc", "partition SDC, func mode", "flow/write_sdc.tcl",
          "constraints/vvp_lane.sdc", "vvp_lane"),
         ("vvp_lane/vvp_lane_shift.sdc", "partition SDC, shift mode", "flow/write_sdc.tcl",
@@ -66,7 +65,7 @@ def views(lane_variant):
     ]
     for corner in ("slow", "typ", "fast"):
         rows.append((f"vvp_lane/vvp_lane_{corner}.lib", f"partition Liberty, {corner}", "flow/abstract.tcl",
-                     f"{lane_results}/vvp_lane_{corner}.lib", "vvp"))
+                     f"build/flow/vvp_lane/abstract/vvp_lane_{corner}.lib", "vvp"))
         rows.append((f"vvp_pll/vvp_pll_{corner}.lib", f"PLL Liberty, {corner}", "copy",
                      f"views/pll/vvp_pll_{corner}.lib", "vvp"))
     for level in ("vvp", "vvp_lane"):
@@ -96,10 +95,10 @@ def commit(root):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("FAIL hand-off manifest: arguments are ROOT HANDOFF_DIR RUN LANE_VARIANT")
+    if len(sys.argv) != 4:
+        print("FAIL hand-off manifest: arguments are ROOT HANDOFF_DIR RUN")
         return 1
-    root, handoff, run, lane_variant = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], sys.argv[4]
+    root, handoff, run = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     problems = []
 
     reports = {}
@@ -114,7 +113,7 @@ def main():
 
     rows = []
     known = set()
-    for name, view, maker, source, level in views(lane_variant):
+    for name, view, maker, source, level in views():
         known.add(name)
         path = handoff / name
         if not path.is_file() or path.stat().st_size == 0:

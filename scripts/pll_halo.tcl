@@ -49,11 +49,8 @@ puts [format "PLL %s at %.2f %.2f, keep-out %.2f %.2f %.2f %.2f um" [$pll getNam
 
 # Overlap, not contact
 proc inside {box} {
-    return [inside_coords [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc inside_coords {bx0 by0 bx1 by1} {
     global x0 y0 x1 y1
-    return [expr {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0}]
+    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
 # ============================================================================
@@ -83,14 +80,8 @@ foreach cell [lrange $intruders 0 9] {
 # Failure seen once on a bad input: a copy of the top with a Metal3 segment
 # of a signal net drawn across the halo.
 
-# A via counts where one of its boxes on a blocked layer lies in the halo,
-# so a TopVia1 whose Metal5 landing reaches into the halo counts, and a
-# TopMetal1 wire over the halo does not. The via's boxes are placed by the
-# offset of its outline: run P20's TopVia1 down to Metal5 at the halo's
-# south edge, on the way to a PLL pin, had its TopMetal1 enclosure 0.15 um
-# inside the halo and its Metal5 landing 0.29 um outside. Failure seen once
-# on a bad input: a copy of that top with one more TopVia1 whose Metal5
-# landing reached 0.09 um into the halo (net halo_probe).
+# A via counts when either of its metal layers is blocked in the halo, so a
+# TopVia1 down to Metal5 counts and a TopMetal1 wire over the halo does not.
 proc blocked_shape {shape} {
     global blocked_layers
     if {[$shape isVia]} {
@@ -98,25 +89,10 @@ proc blocked_shape {shape} {
         if {$via eq "NULL"} {
             set via [$shape getVia]
         }
-        set outline [$via getBBox]
-        set dx [expr {[$shape xMin] - [$outline xMin]}]
-        set dy [expr {[$shape yMin] - [$outline yMin]}]
-        set boxes [$via getBoxes]
-        if {![llength $boxes]} {
-            error "via [$via getName] has no boxes"
-        }
-        foreach box $boxes {
-            if {[[$box getTechLayer] getName] ni $blocked_layers} {
-                continue
-            }
-            if {[inside_coords [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]} {
-                return 1
-            }
-        }
-        return 0
+        return [expr {[[$via getBottomLayer] getName] in $blocked_layers
+                      || [[$via getTopLayer] getName] in $blocked_layers}]
     }
-    return [expr {[[$shape getTechLayer] getName] in $blocked_layers && [inside $shape]}]
+    return [expr {[[$shape getTechLayer] getName] in $blocked_layers}]
 }
 
 set routed_nets 0

@@ -15,12 +15,6 @@
 # counted 129 unknown output bits. With the SCD nets of the second
 # flip-flops of chains 5 and 6 exchanged, each output repeated the other
 # chain's input, and the run failed with 12 errors.
-#
-# A top chain wired to a lane is checked end to end, its lane chain and the
-# top flip-flops behind it together. With the top's part of chain 16 listed
-# one flip-flop short (100 for 101) in a copy of the placed top's chain
-# list, the run ended "FAIL scan-sim-top: 2 errors": the netlist and
-# Verilator both gave 358 against the 357 listed.
 
 import argparse
 import re
@@ -154,57 +148,19 @@ class ChainTracer:
 
 
 def listed_chains(path):
-    """Chain number, clock, length, first and last flip-flop of each row of
-    scan_chains.txt. A top row of seven fields names only the top's part of
-    a chain and the lane chain that it follows (instance and chain)."""
+    """Chain number, clock and length of each row of scan_chains.txt."""
     chains = {}
     for number, line in enumerate(require_file(path, "chain list").read_text().splitlines(), 1):
         fields = line.split()
         if not fields:
             continue
-        joined = len(fields) == 7 and fields[6].isdigit()
-        if (len(fields) != 5 and not joined) or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
             raise CheckError(f"{path} line {number} is not a chain row: {line}")
         chain = int(fields[0])
         if chain in chains:
             raise CheckError(f"{path} lists chain {chain} twice")
         names = [name.replace("\\", "") for name in fields[3:5]]
-        partition = (fields[5], int(fields[6])) if joined else None
-        chains[chain] = (fields[1], int(fields[2]), *names, partition)
-    return chains
-
-
-def end_to_end(top_rows, lane_rows):
-    """Clock, length, first and last flip-flop of every top chain, through
-    the lanes, from the top's and the lane's chain lists."""
-    chains = {}
-    for chain, row in top_rows.items():
-        if row[4] is None:
-            if chain >= TOP_CHAINS:
-                raise CheckError(f"top chain {chain} is wired to a lane but its row names none")
-            chains[chain] = row[:4]
-    for lane_chain, lane_row in lane_rows.items():
-        if lane_chain >= LANE_CHAINS:
-            raise CheckError(f"lane chain list has chain {lane_chain}")
-        if lane_row[4] is not None:
-            raise CheckError(f"lane chain list row {lane_chain} names a partition")
-    for k in range(LANES):
-        for lane_chain, lane_row in lane_rows.items():
-            chain = TOP_CHAINS + LANE_CHAINS * k + lane_chain
-            clock, length = lane_row[:2]
-            first, last = (f"u_lane{k}/{name}" for name in lane_row[2:4])
-            top_row = top_rows.get(chain)
-            if top_row is not None:
-                if top_row[4] != (f"u_lane{k}", lane_chain):
-                    raise CheckError(f"top chain {chain} does not join u_lane{k} chain {lane_chain}")
-                if top_row[0] != clock:
-                    raise CheckError(f"top chain {chain} joins {clock} lane flip-flops with {top_row[0]} ones")
-                length += top_row[1]
-                last = top_row[3]
-            chains[chain] = (clock, length, first, last)
-    for chain, row in top_rows.items():
-        if row[4] is not None and chain not in chains:
-            raise CheckError(f"top chain {chain} joins a lane chain missing from the lane list")
+        chains[chain] = (fields[1], int(fields[2]), *names)
     return chains
 
 
@@ -330,15 +286,16 @@ def check(log, args, work):
     log.say(f"chain list  {describe_file(require_file(args.chains, 'chain list'))}")
     netlists = [netlist_from(log, args.netlist, work, args.level)]
     expected = listed_chains(args.chains)
-    if args.level == "lane":
-        if any(row[4] is not None for row in expected.values()):
-            raise CheckError("lane chain list names a partition")
-        expected = {chain: row[:4] for chain, row in expected.items()}
-    else:
+    if args.level == "top":
         log.say(f"lane        {describe_file(require_file(args.lane_netlist, 'lane netlist'))}")
         log.say(f"lane chains {describe_file(require_file(args.lane_chains, 'lane chain list'))}")
         netlists.append(netlist_from(log, args.lane_netlist, work, "lane"))
-        expected = end_to_end(expected, listed_chains(args.lane_chains))
+        for chain, row in listed_chains(args.lane_chains).items():
+            if chain >= LANE_CHAINS:
+                raise CheckError(f"lane chain list has chain {chain}")
+            for k in range(LANES):
+                first, last = (f"u_lane{k}/{name}" for name in row[2:])
+                expected[TOP_CHAINS + LANE_CHAINS * k + chain] = (row[0], row[1], first, last)
     if "icarus" in args.simulator:
         require_icarus(log)
     models = cell_models(log, work) + macro_stubs(log, work)

@@ -5,11 +5,9 @@ include = "signoff/vvp.limits.toml"
 design  = "designs/vvp.json"
 patience = 4
 
-# The routed top of the flow, or of its ECO stage with -D variant=eco, and
-# the lane's flow variant alike (-D lane_variant=eco)
+# The routed top of the flow, or of its ECO stage with -D variant=eco
 [vars]
-variant      = "base"
-lane_variant = "base"
+variant = "base"
 
 [files]
 synth = "build/flow/vvp/results/ihp-sg13g2/vvp/base/1_2_yosys.v"
@@ -43,9 +41,9 @@ model = ["tb/models/vvp_pll_model.sv"]
 
 [[macro]]
 name = "vvp_lane"
-lef  = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$lane_variant/vvp_lane.lef"
-gds  = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$lane_variant/6_final.gds"
-lib  = { slow = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$lane_variant/vvp_lane_slow.lib", typical = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$lane_variant/vvp_lane_typ.lib", fast = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$lane_variant/vvp_lane_fast.lib" }
+lef  = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/vvp_lane.lef"
+gds  = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/6_final.gds"
+lib  = { slow = "build/flow/vvp_lane/abstract/vvp_lane_slow.lib", typical = "build/flow/vvp_lane/abstract/vvp_lane_typ.lib", fast = "build/flow/vvp_lane/abstract/vvp_lane_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -36,14 +36,10 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The routed lane of the flow, or of its ECO stage with -D variant=eco
-[vars]
-variant = "base"
-
 [files]
 synth = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/1_2_yosys.v"
-odb   = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$variant/6_final.odb"
-gds   = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/$variant/6_final.gds"
+odb   = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/6_final.odb"
+gds   = "build/flow/vvp_lane/results/ihp-sg13g2/vvp_lane/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -12,12 +12,9 @@ export PLATFORM        = ihp-sg13g2
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_1P   = RM_IHPSG13_1P_256x64_c2_bm_bist
 PLL_VIEWS = $(VVP_ROOT)/views/pll
-# The lane's flow variant comes from flow.mk, or else from make signoff's
-# choice as it stands
-LANE_VARIANT ?= $(shell cat $(VVP_ROOT)/build/signoff/lane_variant 2>/dev/null || echo base)
-LANE_WORK    = $(VVP_ROOT)/build/flow/vvp_lane
-LANE_LEF     = $(LANE_WORK)/results/ihp-sg13g2/vvp_lane/$(LANE_VARIANT)/vvp_lane.lef
-LANE_LIBS    = $(LANE_WORK)/results/ihp-sg13g2/vvp_lane/$(LANE_VARIANT)/vvp_lane
+LANE_WORK = $(VVP_ROOT)/build/flow/vvp_lane
+LANE_LEF  = $(LANE_WORK)/results/ihp-sg13g2/vvp_lane/base/vvp_lane.lef
+LANE_LIBS = $(LANE_WORK)/abstract/vvp_lane
 
 # ============================================================================
 # Synthesis
@@ -52,12 +49,11 @@ export CORNERS = slow fast
 # Floorplan
 # ============================================================================
 
-# 4049.28 x 2022.30 um = 8,188,859 um2, a 2:1 die of 8436 sites by 535
-# rows. The core keeps one site and one row of margin, so the two lanes and
-# the PLL column take 2 * 1885.44 + 274.56 um across, and two lane rows of
-# 861.84 um leave a spine of 2014.74 - 2 * 861.84 = 291.06 um (77 rows).
-export DIE_AREA  = 0 0 4049.28 2022.30
-export CORE_AREA = 1.92 3.78 4047.36 2018.52
+# 4080.00 x 2041.20 um, a 2:1 die of 8500 sites by 540 rows. The core keeps
+# one site and one row of margin, so two lane rows of 861.84 um leave a
+# spine of 2033.64 - 2 * 861.84 = 309.96 um (82 rows).
+export DIE_AREA  = 0 0 4080.00 2041.20
+export CORE_AREA = 1.92 3.78 4078.08 2037.42
 
 export MAKE_TRACKS   = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -80,7 +76,6 @@ export PLACE_PINS_ARGS = -min_distance 0.96
 # ============================================================================
 
 export PLACE_DENSITY = 0.55
-export PRE_RESIZE_TCL = $(FLOW_DIR)/share_ties.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vvp/global_place_stitch.tcl
 
 # Logic regions hold the top in the spine (regions.tcl). The placement
@@ -89,12 +84,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/vvp/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/vvp/global_place_post.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/vvp/global_place_pre.tcl
 
-# Chains 0 to 14 hold bf_clk and 15 fb_clk. The top's core_clk and
-# ring_clk flip-flops join the lanes' chains of the same clock (16 to 47).
-export SCAN_CHAINS = bf_clk 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 fb_clk 15 \
-                     core_clk 16 17 18 19 20 21 22 24 25 26 27 28 29 30 \
-                              32 33 34 35 36 37 38 40 41 42 43 44 45 46 \
-                     ring_clk 23 31 39 47
+# Chains 0 to 6 hold bf_clk, 7 to 13 core_clk, 14 fb_clk and 15 ring_clk,
+# as the SDC constrains them. The lanes stitch their own chains.
+export SCAN_CHAINS = bf_clk 0 1 2 3 4 5 6 core_clk 7 8 9 10 11 12 13 fb_clk 14 ring_clk 15
 export SCAN_CHAIN_LIMIT = 600
 
 # ============================================================================

@@ -42,7 +42,7 @@ set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 
 # North row: the lanes stand on the core's west and east edges, which leaves
-# 4045.44 - 2 * 1885.44 = 274.56 um for the PLL column. South row: a 29.76 um
+# 4076.16 - 2 * 1900.80 = 274.56 um for the PLL column. South row: a 29.76 um
 # channel at the die's centre line and 122.40 um of FIFO pocket at each end.
 # Every corner is on the 0.48 um site and 3.78 um row grid, and the mirrored
 # copies bring all four pin corners to the middle of the spine.

@@ -16,5 +16,4 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-source $::env(VVP_ROOT)/flow/vvp/pocket_pullback.tcl
 source $::env(VVP_ROOT)/flow/scan_stitch.tcl

@@ -77,19 +77,14 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
 }
 
-# A tie cell counts for an eighth of its area, since share_ties.tcl gives
-# one tie cell to up to eight tied pins after global placement. Counted in
-# full, the input FIFOs' ties took the west region 260 um into the centre,
-# whose global route then overflowed (run P20, sixth start).
 set area [dict create west 0.0 centre 0.0 east 0.0]
 set members [dict create west {} centre {} east {}]
 foreach inst $movable {
     set name [$inst getName]
     set region [expr {[dict exists $assignment $name] ? [dict get $assignment $name] : "centre"}]
     set master [$inst getMaster]
-    set share [expr {[string match sg13g2_tie* [$master getName]] ? 0.125 : 1.0}]
     dict set area $region [expr {[dict get $area $region] + \
-        $share * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict lappend members $region $inst
 }
 
@@ -98,10 +93,8 @@ foreach inst $movable {
 # ============================================================================
 
 # Each end region is sized for its group at the density below. The centre
-# takes the rest of the spine, with the table and the pin corners. The
-# spine is 291.06 um high, 19 um less than in release 1.2, so the ends are
-# filled a little more to keep the centre's width.
-set region_density 0.65
+# takes the rest of the spine, with the table and the pin corners.
+set region_density 0.62
 set spine_top $north_y
 set spine_height [expr {$spine_top - $spine_bottom}]
 set table_box [list [expr {$table_x - 4.80}] [expr {$table_y - 3.78}] \

@@ -11,15 +11,12 @@ export VVP_ANTENNA_SIDE     = top
 # macro and register trees crashes on core_clk (signal 11 in "Balancing
 # latency"), and get a trunk of their own after it, with the top's tree
 # delayed to meet them (pre_cts.tcl, post_cts.tcl). The rest is one tree for
-# each clock. Its buffers are sized as in the partition's tree (route.mk of
-# the lane), not the inferred sg13g2_buf_16 everywhere.
+# each clock.
 export PRE_CTS_TCL  = $(FLOW_DIR)/vvp/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/vvp/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 100 -sink_clustering_size 8 \
-                  -no_insertion_delay \
-                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-                  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+                  -no_insertion_delay
 
 # Sign-off read hold 0.026 ns short at 5 input-FIFO endpoints at the fast
 # corner after a repair to 0.05 ns on placement parasitics (run P9), so the
@@ -59,4 +56,4 @@ export SKIP_REPORT_METRICS = 1
 # box with no layout of its own, and flow.mk adds it to the platform's list
 # of cells that may stay empty, on the command line, since the platform
 # sets that list after this file.
-export ADDITIONAL_GDS += $(LANE_WORK)/results/ihp-sg13g2/vvp_lane/$(LANE_VARIANT)/6_final.gds
+export ADDITIONAL_GDS += $(LANE_WORK)/results/ihp-sg13g2/vvp_lane/base/6_final.gds

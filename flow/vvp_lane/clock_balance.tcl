@@ -18,7 +18,6 @@ set balance_window   $::env(VVP_CLOCK_WINDOW)
 set balance_passes   4
 set balance_stages   {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.31 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.13}
 set balance_leaf     sg13g2_buf_4
-set balance_leaf_slow sg13g2_buf_2
 set balance_leaf_delay {0 0.17 1 0.12}
 
 # ----------------------------------------------------------------------------
@@ -59,11 +58,9 @@ proc balance_is_sram {pin} {
 
 # The latest register sets the window's end. The start is raised where the
 # latest SRAM pin would otherwise sit in the late half of what remains, and
-# to at least the latest SRAM pin, so that no SRAM pin is raised past the
-# registers. Everything earlier is then moved up to the start. A start 0.02 ns
-# after the latest SRAM pin left that pin early with no stage small enough
-# to move it, where the sized tree brought the SRAM pins level with the
-# registers (run P20, fourth start).
+# to at least 0.02 ns after the latest SRAM pin, so that no SRAM pin is
+# raised past the registers. Everything earlier is then moved up to the
+# start.
 proc balance_window_bounds {sinks window} {
     set register_max 0.0
     set sram_max 0.0
@@ -77,7 +74,7 @@ proc balance_window_bounds {sinks window} {
     }
     set low [expr {$register_max - $window}]
     set sram_low [expr {min(2.0 * $sram_max - $register_max + 0.03, $sram_max - 0.02)}]
-    set low [expr {max($low, $sram_low, $sram_max)}]
+    set low [expr {max($low, $sram_low, $sram_max + 0.02)}]
     return [list $low [expr {$low + $window}]]
 }
 
@@ -250,16 +247,6 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
             set delay [dict get $balance_stages $cell]
             set want [expr {$want - $delay}]
             set room [expr {$room - $delay}]
-            incr moved
-        }
-
-        # A group still early by less than the smallest stage gets a slower
-        # leaf buffer instead. With the sized tree, SRAM pins came to rest
-        # 0.01 to 0.03 ns before the window, where no stage fits in the early
-        # half that they may use.
-        if {$want > 0.01 && $room > 0.0
-                && [get_property [get_cells $head] ref_name] eq $balance_leaf} {
-            replace_cell [get_cells $head] $balance_leaf_slow
             incr moved
         }
         dict set balance_heads $head_key $head

@@ -41,16 +41,14 @@ export CORNERS = slow fast
 # Floorplan
 # ============================================================================
 
-# 1885.44 x 861.84 um = 1,624,948 um2, inside the specification's outline of
-# 1,640,000 um2: 3928 sites across and 226 rows of 3.78 um plus one row of
+# 1900.80 x 861.84 um = 1,638,185 um2, inside the specification's outline of
+# 1,640,000 um2: 3960 sites across and 226 rows of 3.78 um plus one row of
 # margin above and below. Both sizes are whole track pitches (0.48 and 0.42),
-# so the mirrored copies at the top stay on the tracks. The core, 1881.60 x
-# 854.28 = 1.607 mm2, holds the four SRAMs and the cells of the third
-# start of run P20 at global route (0.848 mm2) at 52.8%; one row less read
-# 53.0%. Its width sets the 2:1 die of the top (specification, Section
-# Floorplan).
-export DIE_AREA  = 0 0 1885.44 861.84
-export CORE_AREA = 1.92 3.78 1883.52 858.06
+# so the mirrored copies at the top stay on the tracks. The core, 1896.96 x
+# 854.28 = 1.621 mm2, holds the four SRAMs and the cells of run P10 (0.842
+# mm2 in all) at 52%.
+export DIE_AREA  = 0 0 1900.80 861.84
+export CORE_AREA = 1.92 3.78 1898.88 858.06
 
 export MAKE_TRACKS   = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -71,7 +69,6 @@ export PLACE_PINS_ARGS = -min_distance 1.92
 # ============================================================================
 
 export PLACE_DENSITY = 0.60
-export PRE_RESIZE_TCL = $(FLOW_DIR)/share_ties.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Chains 0 to 6 hold core_clk, chain 7 ring_clk, as the SDC constrains them

@@ -7,7 +7,6 @@ read_sdc $::env(VVP_SDC)
 estimate_parasitics -placement
 
 source $::env(VVP_ROOT)/flow/vvp_lane/clock_balance.tcl
-source $::env(VVP_ROOT)/flow/vvp_lane/scan_leaf_order.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

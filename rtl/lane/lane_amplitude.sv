@@ -6,16 +6,12 @@ module lane_amplitude #(
     parameter int GAIN_POINTS = 32
 ) (
     input  logic                        clk,
-    input  logic                        rst_n,
-    input  logic                        test_enable,
 
-    input  logic                        sample_valid,
     input  logic [15:0]                 sample_data,
     input  logic [15:0]                 sample_count,
     input  logic [GAIN_POINTS-1:0][11:0] gain_points,
     input  logic [3:0]                  gain_shift,
 
-    output logic                        pixel_valid,
     output logic [7:0]                  pixel
 );
 
@@ -38,33 +34,6 @@ module lane_amplitude #(
         for (int k = 0; k < ODD_POINTS; k++) begin
             odd_points[k] = gain_points[2*k + 1];
         end
-    end
-
-    // Stage clocks
-    // Each stage loads only behind a sample, since the pipeline holds for
-    // most cycles of the workload (sign-off power report, run P19). Only the
-    // pixel of a sample is merged, so the held values are never read.
-    logic [8:0] stage_valid;
-    logic [8:1] stage_clk;
-
-    assign stage_valid[0] = sample_valid;
-    assign pixel_valid    = stage_valid[8];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid[8:1] <= '0;
-        end else begin
-            stage_valid[8:1] <= stage_valid[7:0];
-        end
-    end
-
-    for (genvar k = 1; k <= 8; k++) begin : g_stage
-        vvp_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (stage_valid[k-1]),
-            .test_enable (test_enable),
-            .gated_clk   (stage_clk[k])
-        );
     end
 
     // Stage 1: rectify and segment
@@ -97,7 +66,7 @@ module lane_amplitude #(
         end
     end
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge clk) begin
         level_1 <= rectified;
         if (segment_at_end) begin
             fraction_1   <= 8'd0;
@@ -118,7 +87,7 @@ module lane_amplitude #(
     logic [11:0] low_point_2;
     logic [11:0] high_point_2;
 
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge clk) begin
         level_2      <= level_1;
         fraction_2   <= fraction_1;
         low_point_2  <= low_is_odd_1 ? odd_points[odd_index_1] : even_points[even_index_1];
@@ -131,7 +100,7 @@ module lane_amplitude #(
     logic [11:0]        low_point_3;
     logic signed [12:0] difference_3;
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge clk) begin
         level_3      <= level_2;
         fraction_3   <= fraction_2;
         low_point_3  <= low_point_2;
@@ -146,7 +115,7 @@ module lane_amplitude #(
 
     assign slope_product = difference_3 * $signed({1'b0, fraction_3});
 
-    always_ff @(posedge stage_clk[4]) begin
+    always_ff @(posedge clk) begin
         level_4     <= level_3;
         low_point_4 <= low_point_3;
         slope_4     <= slope_product[20:8];
@@ -159,7 +128,7 @@ module lane_amplitude #(
 
     assign gain_sum = $signed({2'b00, low_point_4}) + 14'(slope_4);
 
-    always_ff @(posedge stage_clk[5]) begin
+    always_ff @(posedge clk) begin
         level_5 <= level_4;
         gain_5  <= gain_sum[11:0];
     end
@@ -171,7 +140,7 @@ module lane_amplitude #(
 
     assign partial_low = level_5 * gain_5[5:0];
 
-    always_ff @(posedge stage_clk[6]) begin
+    always_ff @(posedge clk) begin
         partial_low_6  <= partial_low[20:6];
         partial_high_6 <= level_5 * gain_5[11:6];
     end
@@ -182,12 +151,12 @@ module lane_amplitude #(
 
     assign scaled_sum = partial_high_6 + {6'd0, partial_low_6};
 
-    always_ff @(posedge stage_clk[7]) begin
+    always_ff @(posedge clk) begin
         scaled_7 <= scaled_sum[20:9];
     end
 
     // Stage 8: saturate
-    always_ff @(posedge stage_clk[8]) begin
+    always_ff @(posedge clk) begin
         pixel <= (scaled_7 > 12'd255) ? 8'hff : scaled_7[7:0];
     end
 

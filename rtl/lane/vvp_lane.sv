@@ -85,10 +85,6 @@ module vvp_lane #(
         end
     end
 
-    // Input word
-    // Left on the free clock. A gate enabled by in_valid takes its enable
-    // straight from the port, whose 3.0 ns budget less the gate's early
-    // clock left 0.03 ns at global route.
     always_ff @(posedge core_clk) begin
         input_flags    <= in_flags;
         input_data     <= in_data;
@@ -193,7 +189,6 @@ module vvp_lane #(
     logic [4:0]  readout_row;
     logic [5:0]  readout_index_bin;
     logic [5:0]  readout_depth_bin;
-    logic        pixel_valid;
     logic [7:0]  pixel;
 
     lane_ray_mapper u_ray_mapper (
@@ -217,14 +212,10 @@ module vvp_lane #(
         .GAIN_POINTS (GAIN_POINTS)
     ) u_amplitude (
         .clk          (core_clk),
-        .rst_n        (core_reset_n),
-        .test_enable  (scan_en),
-        .sample_valid (word_valid && (input_flags[1:0] == 2'b00)),
         .sample_data  (input_data),
         .sample_count (sample_count),
         .gain_points  (gain_points),
         .gain_shift   (gain_shift),
-        .pixel_valid  (pixel_valid),
         .pixel        (pixel)
     );
 
@@ -333,45 +324,10 @@ module vvp_lane #(
     assign request = operation[7];
 
     // The pixel meets its operation in the merge stage
-    // The pixel stages load only behind a sample, since they hold for most
-    // cycles of the workload (sign-off power report, run P19). The engines
-    // use the pixel only in the merge of a sample.
-    logic pixel_valid_stage9;
-    logic pixel_clk_stage9;
-    logic pixel_clk_stage10;
-
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            pixel_valid_stage9 <= 1'b0;
-        end else begin
-            pixel_valid_stage9 <= pixel_valid;
-        end
-    end
-
-    vvp_clock_gate u_pixel_gate9 (
-        .clk         (core_clk),
-        .enable      (pixel_valid),
-        .test_enable (scan_en),
-        .gated_clk   (pixel_clk_stage9)
-    );
-
-    vvp_clock_gate u_pixel_gate10 (
-        .clk         (core_clk),
-        .enable      (pixel_valid_stage9),
-        .test_enable (scan_en),
-        .gated_clk   (pixel_clk_stage10)
-    );
-
-    always_ff @(posedge pixel_clk_stage9) begin
-        pixel_stage9 <= pixel;
-    end
-
-    always_ff @(posedge pixel_clk_stage10) begin
-        pixel_stage10 <= pixel_stage9;
-    end
-
     always_ff @(posedge core_clk) begin
-        last_stage <= {last_stage[1:0], request.last};
+        pixel_stage9  <= pixel;
+        pixel_stage10 <= pixel_stage9;
+        last_stage    <= {last_stage[1:0], request.last};
     end
 
     lane_max_engine #(

@@ -11,42 +11,12 @@ four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
 ![Routed top level, run P19 (ECO)](runs/vvp_routed.png)
 
-**Status: release 1.2 (tag `v1.2`, run P19 of commit `806d03b`) is the
-signed-off design: both levels SIGNOFF PASS, every own check passes, and
-`signoff/pending` is empty at its tag, from which it can be rebuilt.**
+![Routed lane partition, run P19](runs/vvp_lane_routed.png)
 
-Main carries the power and area recovery that is to become release 1.3
-and is not signed off yet: shared tie cells, clock trees built from sized
-buffers, clock gates on the pipeline stages that hold for most cycles, the
-input FIFOs' banked write data, the smaller lane and die outlines, scan
-chains balanced within each clock and, in the partition, ordered leaf by
-leaf after its clock tree, ordered link pins, the partition's clock wires
-estimated with values fitted to its routed arrivals, ECO stages at both
-levels, a placement step that keeps the top's repair buffers out of the
-pockets beside the south partitions, and repairs of what the top's
-detailed route leaves. The partition `vvp_lane` of runs P23 and P24 is
-**SIGNOFF PASS** (29 checks with the lock; its release bar passes with
-30, lock and record among them): 12,343 placed cells (14,077 in release
-1.2), 10.23 mW (12.71), setup +0.189 ns, hold +0.111 ns, clock skew
-0.245 ns (record in [runs/](runs/p23_recovery.rst)). Run P24 routed the
-top after the pocket step (record in [runs/](runs/p24_recovery.rst)); it
-was continued in the same clone after a session stop, at two later
-commits that changed only the top's route and ECO stages, so it is not
-one uninterrupted run. Its routed base top, timed alone by sign-off,
-missed setup by 1.347 ns at the input-FIFO heads (weak drivers on the
-read-select trees), the clock slew limit by 4.3 ps at one FIFO bank, and
-kept four route violations at one cell. The ECO stage, which now also
-mends the last two, took 45 floor delay stages off the late top
-registers, added 194 drive and 10 hold cells, sized one clock buffer up
-and moved the cell, and was routing 5,159 nets again when this was
-written; no sign-off run has read the ECO top yet. Run P20's
-figures stand for the top until a top passes: chip power 58.4 mW at the
-testbench workload (target 72, met; release 1.2: 84.6) and a die of
-8,188,859 um2 (target 8,200,000, met). The placed cells stand at 79,292
-on the best figures against the target of 76,000, after three attempts,
-limited mostly by the PDK's fanout limit of 8 on `scan_en`. Open on main,
-each with a row in `signoff/pending`: the placed cells, and the
-clock-tree, PLL-halo and flat hold checks until a routed top passes them.
+**Status: run P19, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `806d03b`: both levels SIGNOFF PASS, every own check
+passes, `signoff/pending` is empty. Release 1.2 is made from this
+run.**
 
 Run P19 ran `make signoff` from an empty build folder with the thread
 counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
@@ -69,14 +39,9 @@ hand. Record in [runs/](runs/runs.rst), Run P19.
 * The hand-off views (30) were built from the signed-off databases and
   read back at three corners.
 
-**RTL freeze.** The RTL was frozen at commit `1e93eb7`. Changes since, each
-with its reason: the ring node now sees the core reset on `ring_clk` edges
-only (design review finding R2-7); and for the power recovery, clock gates
-on the partition's amplitude and pixel stages and on the distributor's and
-merger's stages, and the input FIFOs' banked write data, each citing
-release 1.2's power report. The locked testbench passes on them unchanged
-(the partition in run P23's sign-off bench, the top in the CI run of commit
-`7dfc6e4`, whose RTL is that of main).
+**RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
+landed since, with its reason: the ring node now sees the core reset on
+`ring_clk` edges only (design review finding R2-7).
 
 ## Targets
 
@@ -102,7 +67,7 @@ marked.
 | Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.392 to 3.674 ns; skew 0.283 ns; split met (between levels 0.002 ns late end and 0.018 ns skew against 0.1, partition 0.259 ns against 0.3); 0 of 33 SRAM clock pins in the late half | `make clock-tree-check`, run P19 ECO top |
 | Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.77% + 0.33%, VSS 0.90% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P19 ECO top |
 | Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P19 ECO top |
-| Retire latency | 28 core cycles | 26 over every marker of every bench run | partition monitor, figure `retire_latency_max_cycles`, sign-off `bench` at both levels, run P19 |
+| Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
 | Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P19 (lane) |
 | Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P19 |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P19 |
@@ -124,7 +89,6 @@ input, as its header records.
 | Target | Checks |
 |---|---|
 | `make scan-sim-lane`, `make scan-sim-top` | a pattern shifted through every scan chain of the netlist, lengths against the chain list |
-| `make scan-balance` | the longest scan chain of each clock domain at most 10% above the domain's mean |
 | `make reset-sim-lane`, `make reset-sim-top` | four-state reset simulation in Icarus, no control output unknown after reset |
 | `make flat-timing-slow`, `make flat-timing-fast` | timing across the hierarchy with every level's extracted parasitics |
 | `make clock-tree-check` | insertion from the PLL pin and skew across the levels against their split |
@@ -168,7 +132,7 @@ split open and the closure of one `make signoff` not reached. Release 1.0
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks, `flow/flow.mk` |
 | `views/pll/` | the PLL's LEF and Liberty |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `scripts/` | floorplan check, landing checks, the own checks above, and the run records' analysis scripts (power and area by kind, hold buffers by cause, clock-wire fit, buffer trees, cell count) |
+| `scripts/` | floorplan check, landing checks and the own checks above |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -187,8 +151,8 @@ sign-off: only its SIGNOFF PASS counts as signed off.
 | `make lane-place`, `make top-place` | flow through placement, rerun when input contents change |
 | `make check` | floorplan and scan check of both placed levels |
 | `make early` | `signoff --early` on the placed lane and the synthesized top |
-| `make signoff` | both levels to GDS; on the routed lane, sign-off's timing group first (`build/signoff/vvp_lane.pre`) and, on the same rule as the top's, the scripted ECO stage (hold delay cells and drive buffers), the chosen lane named in `build/signoff/lane_variant` and read by every later step; `signoff` on that lane (beside the top's flow); on the top, sign-off's timing group first (`build/signoff/vvp.pre`) and, where its slow-corner setup, capacitance or slew report shows a violation or a fast-corner hold report an endpoint under 0.04 ns, the scripted ECO stage on the routed database (drive buffers, hold delay cells, and floor delay stages off late top registers); then `signoff` on the chosen top (named in `build/signoff/top_variant`) and the own checks on it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make lane-variant`, `make top-variant` | that first step alone, on the routed lane or top |
+| `make signoff` | both levels to GDS, `signoff` on the lane (beside the top's flow); on the top, sign-off's timing group first (`build/signoff/vvp.pre`) and, where its slow-corner setup, capacitance or slew report shows a violation or a fast-corner hold report an endpoint under 0.04 ns, the scripted ECO stage on the routed database (drive buffers, hold delay cells, and floor delay stages off late top registers); then `signoff` on the chosen top (named in `build/signoff/top_variant`) and the own checks on it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make top-variant` | that first step alone, on the routed top |
 | `make pictures` | the small layout pictures of both routed levels in `runs/` |
 | `make` | both levels to GDS and the hand-off views in `build/handoff/`, from the top that `make signoff` chose, read back in OpenROAD and KLayout, with a `MANIFEST` (integration notes, Section 2) |
 | `make handoff HANDOFF_RUN=Pn` | the hand-off views from the results and sign-off parasitics as they stand, without a flow stage |
