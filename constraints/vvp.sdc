@@ -57,10 +57,10 @@ set_timing_derate -late -net_delay 1.05
 # ============================================================================
 
 # test_mode selects the core clock at the test mux, so every mode fixes it.
-# scan_en stays free in the flow to have the shift paths hold-repaired.
+# scan_en is fixed at 0 in func only. In shift and in the flow it is an
+# input, timed for setup and hold (Test controls, below).
 if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 } else {
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -161,13 +161,47 @@ foreach {at outside chains} [list \
     set_output_delay {*}$at -min 0.0 $scan_outputs
 }
 
-# Test controls, held constant in both sign-off modes
-if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core_at -max $core_test_outside [get_ports test_mode]
-    set_input_delay {*}$core_at -min 0.0 [get_ports test_mode]
-} else {
-    set_input_delay {*}$core_at -max $core_test_outside [get_ports {test_mode scan_en}]
-    set_input_delay {*}$core_at -min 0.0 [get_ports {test_mode scan_en}]
+# Test controls. test_mode is held constant in both sign-off modes, and
+# scan_en in func.
+set_input_delay {*}$core_at -max $core_test_outside [get_ports test_mode]
+set_input_delay {*}$core_at -min 0.0 [get_ports test_mode]
+if {$sdc_mode eq "func"} {
+    set_input_delay {*}$core_at -max $core_test_outside [get_ports scan_en]
+    set_input_delay {*}$core_at -min 0.0 [get_ports scan_en]
+}
+
+# scan_en switches between shift and capture and reaches the scan enables
+# and clock-gate test enables of every domain. It gets one input delay in
+# each domain, counted from that domain's mean register arrival: 16 ns in
+# shift and 0 ns in the flow, whose setup bound on it is set below, and a
+# minimum of 0 ns in both, so that every scan enable is timed for setup and
+# hold against its own clock.
+if {$sdc_mode in {flow shift}} {
+    if {$sdc_mode eq "shift"} {
+        set scan_en_outside $core_test_outside
+    } else {
+        set scan_en_outside 0.0
+    }
+    set scan_en_domains [list $core_clock $core_at bf_clk $bf_at fb_clk $fb_at ring_clk $ring_at]
+    foreach {clock at} $scan_en_domains {
+        set_input_delay {*}$at -max $scan_en_outside -add_delay [get_ports scan_en]
+        set_input_delay {*}$at -min 0.0 -add_delay [get_ports scan_en]
+    }
+    # The tester presents scan_en once for all domains, and each domain's
+    # input delay above describes it against that domain's clock. An arrival
+    # counted from one domain's clock and captured by another's describes
+    # no edge that the tester makes, so scan_en's paths between two of these
+    # clocks are false; each scan enable stays timed from its own clock.
+    foreach {clock at} $scan_en_domains {
+        set others {}
+        foreach {other other_at} $scan_en_domains {
+            if {$other ne $clock} {
+                lappend others $other
+            }
+        }
+        # scan_en from this domain's clock to the others': false, as above
+        set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
+    }
 }
 
 # ============================================================================
@@ -189,15 +223,12 @@ set_false_path -hold -from [get_ports {core_rst_n bf_rst_n fb_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency -through [get_pins u_pll/LOCK] 8.695
 set_false_path -hold -through [get_pins u_pll/LOCK]
 
-# In the flow scan_en is free and reaches every scan enable and clock gate
-# in all domains, across the whole die. It only switches between shift and
-# capture, at the 40 ns test period after its 16 ns outside delay, so it is
-# bounded to the 24 ns that leaves. Its hold is left to the shift mode,
-# where it is constant.
+# In the flow, whose clocks run at their func periods, scan_en switches
+# only at the 40 ns test period after its 16 ns outside delay, so its setup
+# is bounded to the 24 ns that leaves. Its hold is timed from each domain's
+# input delay above, in the flow as in shift.
 if {$sdc_mode eq "flow"} {
-    set_input_delay -clock $core_clock 0.0 [get_ports scan_en]
     set_max_delay -ignore_clock_latency -from [get_ports scan_en] [expr {40.0 - 16.0}]
-    set_false_path -hold -from [get_ports scan_en]
 }
 
 # ============================================================================

@@ -45,14 +45,15 @@ set_timing_derate -late -net_delay 1.05
 # Test mode
 # ============================================================================
 
-# Sign-off modes fix the test controls. The flow leaves them free so that the
-# reset bypass and the shift paths are sized and hold-repaired as well.
+# Sign-off modes fix test_mode, and func fixes scan_en at 0. The flow leaves
+# both free so that the reset bypass and the shift paths are sized and
+# hold-repaired as well. In shift and in the flow scan_en is an input, timed
+# for setup and hold (Test controls, below).
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================
@@ -126,13 +127,48 @@ set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 8.695
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# In the flow scan_en is a free input that reaches every scan enable and
-# clock gate in both domains. Bound it like the resets and leave its hold to
-# the shift mode, where it is constant.
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# In the flow test_mode is a free input that selects the reset bypass. Bound
+# it like the resets; it is constant in both sign-off modes.
 if {$sdc_mode eq "flow"} {
-    set_input_delay -clock core_clk 0.0 [get_ports {scan_en test_mode}]
-    set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 8.695
-    set_false_path -hold -from [get_ports {scan_en test_mode}]
+    set_input_delay -clock core_clk 0.0 [get_ports test_mode]
+    set_max_delay -ignore_clock_latency -from [get_ports test_mode] 8.695
+    set_false_path -hold -from [get_ports test_mode]
+}
+
+# scan_en switches between shift and capture and reaches the scan enables
+# and clock-gate test enables of both domains. It gets one input delay in
+# each domain, counted from that domain's mean register arrival: 16 ns in
+# shift and 0 ns in the flow, whose setup bound on it is one core period as
+# before, and a minimum of 0 ns in both, so that every scan enable is timed
+# for setup and hold against its own clock.
+if {$sdc_mode in {flow shift}} {
+    if {$sdc_mode eq "shift"} {
+        set scan_en_outside $core_outside
+    } else {
+        set scan_en_outside 0.0
+    }
+    foreach at [list $core_at $ring_at] {
+        set_input_delay {*}$at -max $scan_en_outside -add_delay [get_ports scan_en]
+        set_input_delay {*}$at -min 0.0 -add_delay [get_ports scan_en]
+    }
+    # The tester presents scan_en once for both domains, and each input
+    # delay above describes it against one domain's clock. An arrival counted
+    # from one clock and captured by the other describes no edge that the
+    # tester makes, so scan_en's paths between the two clocks are false; each
+    # scan enable stays timed from its own clock.
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # scan_en from ring_clk to core_clk: false, as above
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
+if {$sdc_mode eq "flow"} {
+    # In the flow, whose core clock runs at its func period, scan_en switches
+    # only at the 40 ns test period; it keeps the bound of one core period
+    # that it had with the resets.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] 8.695
 }
 
 # ============================================================================

@@ -29,19 +29,28 @@ IR_LANE_SPEF    ?= $(LANE_SPEF)
 IR_TOP_ODB      ?= $(CHECKS_TOP)/6_final.odb
 IR_TOP_SPEF     ?= $(TOP_SPEF)
 
-.PHONY: checks flat-timing-slow flat-timing-fast clock-tree-check floorplan-figures pll-halo ir-split analog-supply
+.PHONY: checks flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
+        floorplan-figures pll-halo ir-split analog-supply
 
-checks: flat-timing-slow flat-timing-fast clock-tree-check floorplan-figures pll-halo ir-split
+checks: flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
+        floorplan-figures pll-halo ir-split
 
 # ============================================================================
 # Timing across the levels
 # ============================================================================
 
+# func, and shift, which also times scan_en
 flat-timing-slow:
-	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl slow $(FLAT_INPUTS)
+	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl func slow $(FLAT_INPUTS)
 
 flat-timing-fast:
-	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl fast $(FLAT_INPUTS)
+	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl func fast $(FLAT_INPUTS)
+
+flat-timing-shift-slow:
+	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl shift slow $(FLAT_INPUTS)
+
+flat-timing-shift-fast:
+	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/flat_timing.tcl shift fast $(FLAT_INPUTS)
 
 clock-tree-check:
 	@$(CHECKS_RUN) sta $@ $(CHECKS_ROOT)/scripts/clock_tree.tcl $(FLAT_INPUTS)

@@ -88,14 +88,17 @@ handoff-views:
 	    cp $(HANDOFF_SIGNOFF)/vvp_lane/parasitics/$$corner.spef $(HANDOFF)/vvp_lane/vvp_lane_$$corner.spef || exit 1; \
 	done
 
-# Constraints of each mode
+# Constraints of each mode, from the files that the level's sign-off
+# configuration lists for that mode
 	for mode in func shift; do \
+	    lane_sdc=$$($(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/mode_sdc.py $(VVP_ROOT)/signoff/vvp_lane.toml $$mode) || exit 1; \
+	    top_sdc=$$($(HANDOFF_PYTHON) $(VVP_ROOT)/scripts/mode_sdc.py $(VVP_ROOT)/signoff/vvp.toml $$mode) || exit 1; \
 	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(LANE_SLOW_LIBS)" HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp_lane.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef HANDOFF_SDC="$$lane_sdc" \
 	    HANDOFF_DIR=$(HANDOFF)/vvp_lane $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
 	        > $(HANDOFF)/vvp_lane/sdc_$$mode.log || exit 1; \
 	    HANDOFF_MODE=$$mode HANDOFF_LIBS="$(TOP_SLOW_LIBS)" HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef HANDOFF_SDC=$(VVP_ROOT)/constraints/vvp.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef HANDOFF_SDC="$$top_sdc" \
 	    HANDOFF_DIR=$(HANDOFF)/vvp $(HANDOFF_OPENROAD) $(VVP_ROOT)/flow/write_sdc.tcl \
 	        > $(HANDOFF)/vvp/sdc_$$mode.log || exit 1; \
 	    test -s $(HANDOFF)/vvp_lane/vvp_lane_$$mode.sdc -a -s $(HANDOFF)/vvp/vvp_$$mode.sdc || exit 1; \
@@ -106,7 +109,9 @@ handoff-views:
 # ============================================================================
 
 # Flat timing of the hand-off netlists and SPEF at the slow corner gives
-# each partition boundary's figure beside the budget of the split.
+# each partition boundary's figure beside the budget of the split. The
+# partition's func SDC that it checks is the hand-off file, written from
+# the func mode of the partition's sign-off configuration.
 HANDOFF_FLAT = $(HANDOFF)/vvp/vvp.v $(HANDOFF)/vvp/vvp_slow_1p08V_125C.spef $(HANDOFF)/vvp_lane/vvp_lane.v \
                $(foreach lane,0 1 2 3,$(HANDOFF)/vvp_lane/vvp_lane_slow_1p08V_125C.spef)
 

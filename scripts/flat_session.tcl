@@ -58,7 +58,8 @@ proc spef_diodes {spef} {
 }
 
 # Flat design of both levels, returning the problems found
-proc load_flat_design {corner top_netlist top_spef lane_netlist lane_spefs} {
+# mode is one of the top SDC's sign-off modes, func or shift.
+proc load_flat_design {corner top_netlist top_spef lane_netlist lane_spefs {mode func}} {
     global vvp_root lane_instances
     set problems {}
 
@@ -160,7 +161,10 @@ proc load_flat_design {corner top_netlist top_spef lane_netlist lane_spefs} {
     # Constraints. The SDC is read before the parasitics, and the SPEF is
     # read afterwards as well, because a set_load after read_spef is timed
     # wrongly until the SPEF is read again.
-    set ::env(SIGNOFF_MODE) func
+    if {$mode ni {func shift}} {
+        return [list "mode must be func or shift, not $mode"]
+    }
+    set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     foreach {spef path} $spefs {
         if {$path eq ""} {

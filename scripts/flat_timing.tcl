@@ -4,16 +4,23 @@
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
-if {$argc != 8} {
-    puts "FAIL flat timing: arguments are slow|fast TOP_NETLIST TOP_SPEF LANE_NETLIST\
+# The func mode times every functional path; the shift mode adds scan_en,
+# which func holds at 0, from its port to every scan enable and clock-gate
+# test enable inside the partitions as well as in the top.
+if {$argc != 9} {
+    puts "FAIL flat timing: arguments are func|shift slow|fast TOP_NETLIST TOP_SPEF LANE_NETLIST\
 LANE0_SPEF LANE1_SPEF LANE2_SPEF LANE3_SPEF, got $argc"
     exit 1
 }
-lassign $argv corner top_netlist top_spef lane_netlist
-set lane_spefs [lrange $argv 4 7]
-set name "flat timing $corner"
+lassign $argv mode corner top_netlist top_spef lane_netlist
+set lane_spefs [lrange $argv 5 8]
+if {$mode eq "func"} {
+    set name "flat timing $corner"
+} else {
+    set name "flat timing $mode $corner"
+}
 
-set problems [load_flat_design $corner $top_netlist $top_spef $lane_netlist $lane_spefs]
+set problems [load_flat_design $corner $top_netlist $top_spef $lane_netlist $lane_spefs $mode]
 if {[llength $problems]} {
     foreach problem $problems {
         puts "  input: $problem"

@@ -55,7 +55,7 @@ reason = "the flow swaps in scan flip-flops after synthesis and stitches the cha
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_in_fifo*.u_flush.read_flush", "u_in_fifo*.u_flush.write_running", "u_in_fifo*.u_read_pointer.binary", "u_in_fifo*.u_read_pointer.gray", "u_in_fifo*.u_write_pointer.gray", "u_out_fifo.u_flush.read_flush", "u_out_fifo.u_flush.write_running", "u_out_fifo.u_read_pointer.binary[5]", "u_out_fifo.u_read_pointer.gray", "u_out_fifo.u_write_pointer.gray", "u_pll.LOCK", "u_ring_root.u_node.acknowledge", "u_ring_root.u_node.ring_request"]
+from   = ["u_in_fifo*.u_flush.read_flush", "u_in_fifo*.u_flush.write_running", "u_in_fifo*.u_read_pointer.binary[5]", "u_in_fifo*.u_read_pointer.gray", "u_in_fifo*.u_write_pointer.gray", "u_out_fifo.u_flush.read_flush", "u_out_fifo.u_flush.write_running", "u_out_fifo.u_read_pointer.binary[5]", "u_out_fifo.u_read_pointer.gray", "u_out_fifo.u_write_pointer.gray", "u_pll.LOCK", "u_ring_root.u_node.acknowledge", "u_ring_root.u_node.ring_request"]
 reason = "Gray FIFO pointers (the binary MSB is the Gray MSB, merged by synthesis), the FIFO flush handshake flags, the PLL lock and the ring node's request (inverted on its way in) and acknowledge, each through a two-stage synchronizer"
 
 [[crossing]]
