@@ -284,8 +284,9 @@ The ring reaches the table through the root (Section 8.1). A write to words 0
 to 2 of an entry goes to a staging register and completes in the next cycle.
 A read, and a write to word 3, wait for a slot whose lane has no header to
 serve, use that slot and complete two cycles after it. A word-3 write stores
-the three staged words and its own as one entry. The table serves one ring
-access at a time.
+the three staged words and its own as one entry. The staging register serves
+every law, so a word-3 write stores the words 0 to 2 written last, whatever
+their law. The table serves one ring access at a time.
 
 5.3 Markers
 -----------
@@ -391,8 +392,9 @@ The register ring runs on ``ring_clk`` from ``ring_in`` through the root node
 (hop 0) and the nodes of lanes 0 to 3 (hops 1 to 4) to ``ring_out``. A packet
 is four bytes on consecutive cycles with ``ring_in_valid`` high, and packets
 may follow each other without a gap. A gap in ``ring_in_valid`` ends a packet,
-and the bytes of an incomplete packet are removed from the ring. The bytes
-are laid out as shown below.
+and the bytes of an incomplete packet are removed from the ring.
+``ring_in_valid`` must be low until the third ``ring_clk`` edge after
+``ring_rst_n`` is released. The bytes are laid out as shown below.
 
 ======  ======================================================================
 Byte    Contents
@@ -442,13 +444,16 @@ byte 3 arrives, and a read returns the register's value in the cycle in which
 byte 3 arrives.
 
 A core-domain access crosses to ``core_clk`` through a four-phase request and
-acknowledge handshake, which starts when byte 3 arrives. A read must have its
-data within about 14 core cycles of the request, or it fails. A node is busy
+acknowledge handshake, which starts when byte 3 arrives. A read fails when
+its data comes too late for its packet. At the rated clocks every register
+read of a lane and of the root is in time, and a read of the geometry table
+can be late only while headers hold its slots (Section 10). A node is busy
 from serving a core-domain access until its answer has left and the handshake
-is idle again. Two core-domain accesses to one node therefore need at least
-three idle ring cycles between their packets, and the second of two
-back-to-back packets fails. The outcome of every core-domain access is given
-below.
+is idle again. An access refused as busy does not extend the busy window.
+Two core-domain accesses to one node therefore need at least three idle ring
+cycles between their packets: the second of two accesses with fewer than
+three idle ring cycles between them fails. The outcome of every core-domain
+access is given below.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +571,8 @@ Every lane register is in the lane's core domain and takes its reset value
 on the core reset. The lane answers every access one core cycle after its
 request. ``GAIN_POINTS`` is a synthesis parameter of 32 to 128
 (the specification, Section 10). Addresses from ``GAIN_POINTS`` to 0x0FF and
-from 0x101 to 0x7FF read zero and ignore writes. The registers are listed
-below.
+from 0x101 to 0x7FF read zero and ignore writes. They are in the core domain
+like the registers. The registers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +646,9 @@ Reset             Min. (ns)   Outcome of this reset alone
 9.2 View clear
 --------------
 
-Reset clears flip-flops and never SRAM contents. After every release of its
+Reset clears the control flip-flops and never SRAM contents. The geometry
+table's staging register has no reset and keeps its words through a core
+reset. After every release of its
 core reset each lane writes zero to all 512 words of its four SRAMs in
 parallel. Its ``in_ready`` rises 515 core cycles after the release reaches
 the lane's ``core_rst_n`` port, which is three core cycles after the input of
@@ -728,7 +735,7 @@ below. Where the table calls the order free, no order may be assumed.
        a lost or extra marker on one lane)
      - Each marker that is behind is discarded and ``MARKER_SKIPPED`` is set
        (Section 5.3). The lanes pair again at the first number that all four
-       carry, and no lane stops.
+       carry, and no lane stops. Heads 32,768 apart are not allowed.
    * - A header within three cycles after the previous header of its lane
      - The header waits at the FIFO head until the fourth cycle after the
        previous header's pop (Section 5.1), so each header meets its own
@@ -803,7 +810,8 @@ Port                  Dir.   Width  Function
 A word is taken in each cycle in which ``in_valid`` is high, with
 ``in_flags``, ``in_data`` and, for a header, ``in_geometry`` of the same
 cycle. ``in_ready`` is low from the core reset until the view clear ends
-(Section 9.2), and words and grants that arrive meanwhile are dropped.
+(Section 9.2). Words and grants that arrive meanwhile are dropped, except in
+the last two cycles before ``in_ready`` rises, in which none may arrive.
 
 Each cycle in which ``rd_ready`` is high starts one readout operation, which
 enters the lane pipeline exactly as a word would and takes the slot that a

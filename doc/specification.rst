@@ -498,5 +498,5 @@ Level         Cells, plan       ``cells`` limit   Macros
 ============  ================  ================  =========================================
 
 ``GAIN_POINTS`` is the sizing parameter. The lane works with any value from
-32 to 128, and its RTL default is 64. The plan set it after the first
+32 to 128, and its RTL default is 32. The plan set it after the first
 synthesis to bring the placed total nearest 73,000, and it stands at 32.
