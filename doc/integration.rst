@@ -102,9 +102,13 @@ Every view whose source sign-off judged is compared with the digest that the
 sign-off report of its level recorded, and ``MANIFEST`` names the result.
 The netlists are written from the flow's final database with the antenna
 diodes, because the extracted SPEF names their pins. Fill cells, which have
-no signal pin, are left out. The SDC files are the project's constraints as
-the tool holds them after it has loaded the level's Liberty and SPEF, so the
-reference register of each port budget is the one that sign-off chooses.
+no signal pin, are left out. The SDC file of each mode is the project's
+constraint set of that mode as the tool holds it: the files that the level's
+sign-off configuration lists for the mode, in its order (for the partition's
+func mode ``vvp_lane.sdc`` and then ``vvp_lane_scan_func.sdc``, whose false
+path on the scan inputs sign-off reads), after the level's Liberty and SPEF,
+so that the reference register of each port budget is the one that sign-off
+chooses.
 OpenSTA's ``write_sdc`` drops the global timing derates, and the derate
 lines of the project's SDC are appended to each file.
 
@@ -440,23 +444,29 @@ Bits                        Level       Clock domain    Flip-flops
 The outside delays of the block's ports in each mode are listed below. They
 count from the mean clock arrival of the block's registers in the port's
 domain. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 10 fF. The
-``shift`` mode fixes ``test_mode`` and ``scan_en`` at 1 and runs every clock
-at 40 ns, with ``scan_clk`` as the core clock.
+``shift`` mode fixes ``test_mode`` at 1 and runs every clock at 40 ns, with
+``scan_clk`` as the core clock.
 
-============================================  ==============  =====================  ======================
-Ports                                         Clock           Outside, func (ns)     Outside, shift (ns)
-============================================  ==============  =====================  ======================
-``bf*``                                       ``bf_clk``      4.5 of 10.0            16.0 of 40.0
-``fb*``                                       ``fb_clk``      4.5 of 10.0            16.0 of 40.0
-``ring*``                                     ``ring_clk``    16.0 of 40.0           16.0 of 40.0
-``scan_in``, ``scan_out`` of each chain       chain's clock   40% of the period      16.0 of 40.0
-``test_mode``, ``scan_en``                    core clock      3.478 of 8.695         16.0 of 40.0
-============================================  ==============  =====================  ======================
+============================================  ==================================  =====================  ======================
+Ports                                         Clock                               Outside, func (ns)     Outside, shift (ns)
+============================================  ==================================  =====================  ======================
+``bf*``                                       ``bf_clk``                          4.5 of 10.0            16.0 of 40.0
+``fb*``                                       ``fb_clk``                          4.5 of 10.0            16.0 of 40.0
+``ring*``                                     ``ring_clk``                        16.0 of 40.0           16.0 of 40.0
+``scan_in``, ``scan_out`` of each chain       chain's clock                       40% of the period      16.0 of 40.0
+``test_mode``                                 core clock                          3.478 of 8.695         16.0 of 40.0
+``scan_en``                                   core clock; in shift each domain's  3.478 of 8.695         16.0 of 40.0
+============================================  ==================================  =====================  ======================
 
 ``fb_ready`` has no boundary register and drives the load enables of the
 frame-buffer output registers directly. The resets are bounded to one core
-period (8.695 ns) with no hold check. ``test_mode`` is static, and
-``scan_en`` is constant in each mode.
+period (8.695 ns) with no hold check. ``test_mode`` is static and held in
+both modes. ``scan_en`` is held at 0 in ``func``, where its budget is that of
+the core clock. In ``shift`` it switches between shift and capture and is
+timed for setup and hold at every scan enable and clock-gate test enable of
+both levels, with its 16.0 ns (minimum 0 ns) counted from the mean arrival
+of the registers of each domain that it reaches, against that domain's
+clock.
 
 10.2 Partition ports
 --------------------

@@ -80,8 +80,17 @@ the partition, so that the shift paths are sized and hold-repaired too.
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ==================================================
 ``func``   0              0            as in the clock table
-``shift``  1              1            every clock at 40 ns, ``scan_clk`` as ``core_clk``
+``shift``  1              timed        every clock at 40 ns, ``scan_clk`` as ``core_clk``
 =========  =============  ===========  ==================================================
+
+In ``shift`` and in ``flow``, ``scan_en`` switches between shift and capture
+and is an input of every clock domain that it reaches, with one input delay
+in each, counted from that domain's mean register arrival (16 ns in
+``shift``, at least 0 ns in both). Its paths between two domains' clocks are
+false, so each scan enable and clock-gate test enable is timed for setup
+and hold against its own clock. In ``flow`` its setup is bounded to the
+24 ns that the 40 ns test period leaves after the outside delay, and one core
+period in the partition.
 
 2.3 Reset distribution
 ----------------------
