@@ -162,35 +162,35 @@ foreach {at outside chains} [list \
 }
 
 # Test controls. test_mode is held constant in both sign-off modes, and
-# scan_en in func.
+# scan_en in func. In shift scan_en switches between shift and capture and
+# reaches the scan enables and clock-gate test enables of every domain. It
+# is timed there from the core clock, like test_mode, with 16 ns outside
+# and at least 0 ns: into the core domain as a port path, and into the bf,
+# fb and ring domains as a path between clocks that run in phase from the
+# tester, timed for setup and hold against each register's own clock
+# (Clock crossings, below).
 set_input_delay {*}$core_at -max $core_test_outside [get_ports test_mode]
 set_input_delay {*}$core_at -min 0.0 [get_ports test_mode]
-if {$sdc_mode eq "func"} {
+if {$sdc_mode ne "flow"} {
     set_input_delay {*}$core_at -max $core_test_outside [get_ports scan_en]
     set_input_delay {*}$core_at -min 0.0 [get_ports scan_en]
 }
 
-# scan_en switches between shift and capture and reaches the scan enables
-# and clock-gate test enables of every domain. It gets one input delay in
-# each domain, counted from that domain's mean register arrival: 16 ns in
-# shift and 0 ns in the flow, whose setup bound on it is set below, and a
-# minimum of 0 ns in both, so that every scan enable is timed for setup and
-# hold against its own clock.
-if {$sdc_mode in {flow shift}} {
-    if {$sdc_mode eq "shift"} {
-        set scan_en_outside $core_test_outside
-    } else {
-        set scan_en_outside 0.0
-    }
+# In the flow, whose clocks run at their func periods, scan_en gets one
+# input delay in each domain, counted from that domain's mean register
+# arrival: 0 ns, with the setup bound set below, and a minimum of 0 ns, so
+# that the flow repairs the hold of every scan enable against its own clock.
+if {$sdc_mode eq "flow"} {
+    set scan_en_outside 0.0
     set scan_en_domains [list $core_clock $core_at bf_clk $bf_at fb_clk $fb_at ring_clk $ring_at]
     foreach {clock at} $scan_en_domains {
         set_input_delay {*}$at -max $scan_en_outside -add_delay [get_ports scan_en]
         set_input_delay {*}$at -min 0.0 -add_delay [get_ports scan_en]
     }
-    # The tester presents scan_en once for all domains, and each domain's
-    # input delay above describes it against that domain's clock. An arrival
-    # counted from one domain's clock and captured by another's describes
-    # no edge that the tester makes, so scan_en's paths between two of these
+    # Each domain's input delay above describes scan_en against that
+    # domain's clock. An arrival counted from one domain's clock and captured
+    # by another's, at the func periods of the flow, describes no edge that
+    # the tester makes, so in the flow scan_en's paths between two of these
     # clocks are false; each scan enable stays timed from its own clock.
     foreach {clock at} $scan_en_domains {
         set others {}
@@ -226,7 +226,7 @@ set_false_path -hold -through [get_pins u_pll/LOCK]
 # In the flow, whose clocks run at their func periods, scan_en switches
 # only at the 40 ns test period after its 16 ns outside delay, so its setup
 # is bounded to the 24 ns that leaves. Its hold is timed from each domain's
-# input delay above, in the flow as in shift.
+# input delay above.
 if {$sdc_mode eq "flow"} {
     set_max_delay -ignore_clock_latency -from [get_ports scan_en] [expr {40.0 - 16.0}]
 }
@@ -235,22 +235,34 @@ if {$sdc_mode eq "flow"} {
 # Clock crossings
 # ============================================================================
 
+# Every crossing out of the core domain is launched by a core register. In
+# shift the bounds below start at those registers, so that scan_en, timed
+# from the core clock (Test controls), reaches the other domains' scan
+# enables as a timed path between clocks that run in phase from the tester
+# rather than under a crossing bound. In func and in the flow they start at
+# the clock.
+if {$sdc_mode eq "shift"} {
+    set core_launch [all_registers -clock $core_clock]
+} else {
+    set core_launch [get_clocks $core_clock]
+}
+
 # Input FIFOs: Gray pointers and the flush cross between bf_clk and the core
 # domain through synchronizers.
 set_max_delay -ignore_clock_latency -from [get_clocks bf_clk] -to [get_clocks $core_clock] 8.695
-set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks bf_clk] 8.695
+set_max_delay -ignore_clock_latency -from $core_launch -to [get_clocks bf_clk] 8.695
 set_false_path -hold -from [get_clocks bf_clk] -to [get_clocks $core_clock]
-set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks bf_clk]
+set_false_path -hold -from $core_launch -to [get_clocks bf_clk]
 
 # Output FIFO: Gray pointers and the flush between the core domain and fb_clk
-set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks fb_clk] 8.695
+set_max_delay -ignore_clock_latency -from $core_launch -to [get_clocks fb_clk] 8.695
 set_max_delay -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks $core_clock] 8.695
-set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks fb_clk]
+set_false_path -hold -from $core_launch -to [get_clocks fb_clk]
 set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks $core_clock]
 
 # Ring nodes: request and acknowledge handshakes with the core registers,
 # and the PLL enable into the core reset gate
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $core_clock] 8.695
-set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks ring_clk] 8.695
+set_max_delay -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk] 8.695
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $core_clock]
-set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

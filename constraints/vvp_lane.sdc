@@ -140,26 +140,31 @@ if {$sdc_mode eq "flow"} {
 }
 
 # scan_en switches between shift and capture and reaches the scan enables
-# and clock-gate test enables of both domains. It gets one input delay in
-# each domain, counted from that domain's mean register arrival: 16 ns in
-# shift and 0 ns in the flow, whose setup bound on it is one core period as
-# before, and a minimum of 0 ns in both, so that every scan enable is timed
-# for setup and hold against its own clock.
-if {$sdc_mode in {flow shift}} {
-    if {$sdc_mode eq "shift"} {
-        set scan_en_outside $core_outside
-    } else {
-        set scan_en_outside 0.0
-    }
+# and clock-gate test enables of both domains. In shift it is timed from the
+# core clock with 16 ns outside and at least 0 ns: into the core domain as a
+# port path, and into the ring domain as a path between clocks that run in
+# phase from the tester, timed for setup and hold against the ring clock
+# (Clock crossings, below).
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core_at -max $core_outside [get_ports scan_en]
+    set_input_delay {*}$core_at -min 0.0 [get_ports scan_en]
+}
+
+# In the flow, whose core clock runs at its func period, scan_en gets one
+# input delay in each domain, counted from that domain's mean register
+# arrival: 0 ns, with the setup bound set below, and a minimum of 0 ns, so
+# that the flow repairs the hold of every scan enable against its own clock.
+if {$sdc_mode eq "flow"} {
+    set scan_en_outside 0.0
     foreach at [list $core_at $ring_at] {
         set_input_delay {*}$at -max $scan_en_outside -add_delay [get_ports scan_en]
         set_input_delay {*}$at -min 0.0 -add_delay [get_ports scan_en]
     }
-    # The tester presents scan_en once for both domains, and each input
-    # delay above describes it against one domain's clock. An arrival counted
-    # from one clock and captured by the other describes no edge that the
-    # tester makes, so scan_en's paths between the two clocks are false; each
-    # scan enable stays timed from its own clock.
+    # Each input delay above describes scan_en against one domain's clock.
+    # An arrival counted from one clock and captured by the other, at the
+    # func period of the flow, describes no edge that the tester makes, so in
+    # the flow scan_en's paths between the two clocks are false; each scan
+    # enable stays timed from its own clock.
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
     # scan_en from ring_clk to core_clk: false, as above
     set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
@@ -177,8 +182,18 @@ if {$sdc_mode eq "flow"} {
 
 # The ring node reaches the core registers through a request and acknowledge
 # handshake with synchronizers. Each direction keeps a bound of one core
-# period and no hold check.
+# period and no hold check. Every crossing out of the core domain is launched
+# by a core register. In shift the bound from the core domain starts at
+# those registers, so that scan_en, timed from the core clock (Test
+# controls), reaches the ring domain's scan enables as a timed path between
+# clocks that run in phase from the tester rather than under a crossing
+# bound. In func and in the flow it starts at the clock.
+if {$sdc_mode eq "shift"} {
+    set core_launch [all_registers -clock core_clk]
+} else {
+    set core_launch [get_clocks core_clk]
+}
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 8.695
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 8.695
+set_max_delay -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk] 8.695
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

@@ -53,6 +53,14 @@ stage  = "layout"
 reason = "the flow swaps in scan flip-flops after synthesis and stitches the chains after placement"
 
 # Clock-domain crossings
+# In shift test_mode bypasses the reset synchronizers, so each reset port
+# reaches its domain's registers directly.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "bf_rst_n", "fb_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test mode: the reset synchronizers are bypassed and each domain takes its reset straight from its port (interface specification, Test mode), while the tester holds the clocks"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in_fifo*.u_flush.read_flush", "u_in_fifo*.u_flush.write_running", "u_in_fifo*.u_read_pointer.binary[5]", "u_in_fifo*.u_read_pointer.gray", "u_in_fifo*.u_write_pointer.gray", "u_out_fifo.u_flush.read_flush", "u_out_fifo.u_flush.write_running", "u_out_fifo.u_read_pointer.binary[5]", "u_out_fifo.u_read_pointer.gray", "u_out_fifo.u_write_pointer.gray", "u_pll.LOCK", "u_ring_root.u_node.acknowledge", "u_ring_root.u_node.ring_request"]

@@ -110,6 +110,14 @@ files    = ["tb/models/sram_2p512x32_model.sv", "tb/ring_master.sv", "tb/lane_tb
 plusargs = ["+test=lane"]
 
 # Clock-domain crossings
+# In shift test_mode bypasses the reset synchronizers, so each reset port
+# reaches its domain's registers directly.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test mode: the reset synchronizers are bypassed and each domain takes its reset straight from its port (interface specification, Test mode), while the tester holds the clocks"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
