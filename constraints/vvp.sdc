@@ -236,13 +236,20 @@ if {$sdc_mode eq "flow"} {
 # ============================================================================
 
 # Every crossing out of the core domain is launched by a core register. In
-# shift the bounds below start at those registers, so that scan_en, timed
-# from the core clock (Test controls), reaches the other domains' scan
-# enables as a timed path between clocks that run in phase from the tester
-# rather than under a crossing bound. In func and in the flow they start at
-# the clock.
+# shift the bounds below start at those registers' clock pins, so that
+# scan_en, timed from the core clock (Test controls), reaches the other
+# domains' scan enables as a timed path between clocks that run in phase
+# from the tester rather than under a crossing bound. A partition has a
+# clock pin of each domain, and all_registers gives both, so only the pins
+# that the core clock reaches are kept. In func and in the flow the bounds
+# start at the clock.
 if {$sdc_mode eq "shift"} {
-    set core_launch [all_registers -clock $core_clock]
+    set core_launch {}
+    foreach pin [all_registers -clock $core_clock -clock_pins] {
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $core_clock] >= 0} {
+            lappend core_launch $pin
+        }
+    }
 } else {
     set core_launch [get_clocks $core_clock]
 }

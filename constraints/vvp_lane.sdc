@@ -182,14 +182,19 @@ if {$sdc_mode eq "flow"} {
 
 # The ring node reaches the core registers through a request and acknowledge
 # handshake with synchronizers. Each direction keeps a bound of one core
-# period and no hold check. Every crossing out of the core domain is launched
-# by a core register. In shift the bound from the core domain starts at
-# those registers, so that scan_en, timed from the core clock (Test
-# controls), reaches the ring domain's scan enables as a timed path between
-# clocks that run in phase from the tester rather than under a crossing
-# bound. In func and in the flow it starts at the clock.
+# period and no hold check. Every crossing out of the core domain is
+# launched by a core register. In shift the bound from the core domain
+# starts at those registers' clock pins, so that scan_en, timed from the
+# core clock (Test controls), reaches the ring domain's scan enables as a
+# timed path between clocks that run in phase from the tester rather than
+# under a crossing bound. In func and in the flow it starts at the clock.
 if {$sdc_mode eq "shift"} {
-    set core_launch [all_registers -clock core_clk]
+    set core_launch {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] >= 0} {
+            lappend core_launch $pin
+        }
+    }
 } else {
     set core_launch [get_clocks core_clk]
 }
