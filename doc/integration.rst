@@ -288,8 +288,9 @@ to 2,177.28 um, above y = 1,861.20 um) and between the south partitions
 6. Clocks
 =========
 
-The chip supplies the clocks listed below. They are mutually asynchronous and
-need no phase relation.
+The chip supplies the clocks listed below. In function they are mutually
+asynchronous and need no phase relation; in test mode the tester runs them
+in phase (Section 9.2).
 
 =================  ==========  ==============================================
 Clock              Frequency   Use
@@ -421,7 +422,10 @@ an undefined state, so test mode is left as follows:
 
 The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``,
 each of one clock domain, with ``scan_en`` as the shift enable and the clock
-gates' test enable. The chains of run P19 (as in runs P15 to P18) are listed below, with ``k`` the
+gates' test enable. In test mode the tester drives ``scan_clk``,
+``bf_clk``, ``fb_clk`` and ``ring_clk`` at 40 ns in phase, and ``scan_en``
+switches 16.0 ns after their edge (Section 10.1): it is timed from the core
+clock into every domain on that relation. The chains of run P19 (as in runs P15 to P18) are listed below, with ``k`` the
 lane. They hold 14,868 flip-flops in all.
 
 ==========================  ==========  ==============  ================
@@ -447,26 +451,25 @@ domain. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 10 fF. The
 ``shift`` mode fixes ``test_mode`` at 1 and runs every clock at 40 ns, with
 ``scan_clk`` as the core clock.
 
-============================================  ==================================  =====================  ======================
-Ports                                         Clock                               Outside, func (ns)     Outside, shift (ns)
-============================================  ==================================  =====================  ======================
-``bf*``                                       ``bf_clk``                          4.5 of 10.0            16.0 of 40.0
-``fb*``                                       ``fb_clk``                          4.5 of 10.0            16.0 of 40.0
-``ring*``                                     ``ring_clk``                        16.0 of 40.0           16.0 of 40.0
-``scan_in``, ``scan_out`` of each chain       chain's clock                       40% of the period      16.0 of 40.0
-``test_mode``                                 core clock                          3.478 of 8.695         16.0 of 40.0
-``scan_en``                                   core clock; in shift each domain's  3.478 of 8.695         16.0 of 40.0
-============================================  ==================================  =====================  ======================
+============================================  ==============  =====================  ======================
+Ports                                         Clock           Outside, func (ns)     Outside, shift (ns)
+============================================  ==============  =====================  ======================
+``bf*``                                       ``bf_clk``      4.5 of 10.0            16.0 of 40.0
+``fb*``                                       ``fb_clk``      4.5 of 10.0            16.0 of 40.0
+``ring*``                                     ``ring_clk``    16.0 of 40.0           16.0 of 40.0
+``scan_in``, ``scan_out`` of each chain       chain's clock   40% of the period      16.0 of 40.0
+``test_mode``, ``scan_en``                    core clock      3.478 of 8.695         16.0 of 40.0
+============================================  ==============  =====================  ======================
 
 ``fb_ready`` has no boundary register and drives the load enables of the
 frame-buffer output registers directly. The resets are bounded to one core
 period (8.695 ns) with no hold check. ``test_mode`` is static and held in
-both modes. ``scan_en`` is held at 0 in ``func``, where its budget is that of
-the core clock. In ``shift`` it switches between shift and capture and is
-timed for setup and hold at every scan enable and clock-gate test enable of
-both levels, with its 16.0 ns (minimum 0 ns) counted from the mean arrival
-of the registers of each domain that it reaches, against that domain's
-clock.
+both modes. ``scan_en`` is held at 0 in ``func``. In ``shift`` it switches
+between shift and capture and is timed for setup and hold at every scan enable and
+clock-gate test enable of both levels: its 16.0 ns (minimum 0 ns) count
+from the mean arrival of the core registers, and it reaches the bf, fb and
+ring domains as a path between clocks that the tester runs in phase
+(Section 9.2), checked against each register's own clock.
 
 10.2 Partition ports
 --------------------

@@ -83,14 +83,18 @@ Mode       ``test_mode``  ``scan_en``  Clocks
 ``shift``  1              timed        every clock at 40 ns, ``scan_clk`` as ``core_clk``
 =========  =============  ===========  ==================================================
 
-In ``shift`` and in ``flow``, ``scan_en`` switches between shift and capture
-and is an input of every clock domain that it reaches, with one input delay
-in each, counted from that domain's mean register arrival (16 ns in
-``shift``, at least 0 ns in both). Its paths between two domains' clocks are
-false, so each scan enable and clock-gate test enable is timed for setup
-and hold against its own clock. In ``flow`` its setup is bounded to the
-24 ns that the 40 ns test period leaves after the outside delay, and one core
-period in the partition.
+In ``shift``, ``scan_en`` switches between shift and capture. It is timed
+from the core clock with 16 ns outside and at least 0 ns: into the core
+domain as a port path, and into the other domains as a path between clocks
+that the tester runs in phase, for setup and hold against the capturing
+register's clock. The crossing bounds out of the core domain start at the
+core clock's register clock pins in ``shift``, so they do not reach it. In
+``flow``, whose clocks run at their func periods, ``scan_en`` has one input
+delay in each domain from that domain's mean register arrival (0 ns, at
+least 0 ns), with its paths between two domains' clocks false, so that the
+flow repairs the hold of each scan enable against its own clock; its setup
+is bounded to the 24 ns that the 40 ns test period leaves after the outside
+delay at the top, and to one core period in the partition.
 
 2.3 Reset distribution
 ----------------------

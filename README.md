@@ -90,7 +90,8 @@ input, as its header records.
 |---|---|
 | `make scan-sim-lane`, `make scan-sim-top` | a pattern shifted through every scan chain of the netlist, lengths against the chain list |
 | `make reset-sim-lane`, `make reset-sim-top` | four-state reset simulation in Icarus, no control output unknown after reset |
-| `make flat-timing-slow`, `make flat-timing-fast` | timing across the hierarchy with every level's extracted parasitics |
+| `make flat-timing-slow`, `make flat-timing-fast` | timing across the hierarchy with every level's extracted parasitics, func mode |
+| `make flat-timing-shift-slow`, `make flat-timing-shift-fast` | the same in shift mode, `scan_en` timed from its port to every scan enable of both levels |
 | `make clock-tree-check` | insertion from the PLL pin and skew across the levels against their split |
 | `make floorplan-figures`, `make pll-halo` | utilization per partition, channel widths, the PLL halo |
 | `make ir-split` | IR drop of each level against its share, and `VDDA` |
