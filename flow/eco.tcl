@@ -326,6 +326,12 @@ proc eco_arrival {pin corner} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
 }
 
+# The path iterators read only the arrivals that a search has found. Where
+# no step above asked for timing (run P26: no setup path, hold endpoint or
+# weak driver to mend), none had been found, and the first register read
+# had no core_clk arrival; both searches are therefore run here.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set lane_arrivals {}
 set top_arrivals {}
 set top_arrival [dict create]
