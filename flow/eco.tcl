@@ -710,15 +710,21 @@ foreach name $locked {
     }
 }
 
-# Neighbours of the new cells lose their wires too: run P18's first ECO
-# route stopped with DRT-1231 on a scan data pin beside a new delay cell,
-# a net that the edit had not touched. Every signal net of a cell within
-# 6 um across or one row of a new cell is drawn again.
+# Neighbours of the new delay cells lose their wires too: run P18's first
+# ECO route stopped with DRT-1231 on a scan data pin beside a new delay
+# cell, a net that the edit had not touched. Every signal net of a cell
+# within 6 um across or one row of a new delay cell is drawn again, but for
+# nets with a block pin. Drive buffers get no such halo: in run P26 the
+# neighbours of two drive buffers were drawn again, the port nets among
+# them lost their connection to their block pins (12 opens), and a
+# neighbouring gate enable came back 0.31 ns slower and over its slew
+# limit. The route's DRT-1231 retry below still draws again any net that
+# the router cannot reach.
 set halo [expr {6 * $dbu}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbour_nets 0
 foreach inst [$block getInsts] {
-    if {![regexp {^eco_(drive|hold)_\d+$} [$inst getName]]} {
+    if {![regexp {^eco_hold_\d+$} [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -733,7 +739,7 @@ foreach inst [$block getInsts] {
         }
         foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
                 continue
             }
             if {![dict exists $touched [$net getName]]} {

@@ -461,6 +461,42 @@ figures of the routed lane are sign-off's, at every corner.
      - 4 left by the route (one spot, Metal2)
      - 8,188,859 um2
      - not read
+   * - P25
+     - ``vvp_lane``
+     - first start of the release run at ``7c4cc07`` (release 1.2's
+       design, ``scan_en`` first timed in shift): routed; sign-off FAIL on
+       ``constrained``, ``exceptions`` and ``crossings`` of the shift mode;
+       stopped once its top was routed
+     - +0.591 (sign-off, slow)
+     - 0
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.98%
+     - 14,078
+   * - P25
+     - ``vvp``
+     - the same start: routed (base); its databases served the trials of
+       ``a9967e2`` (shift output setup -11.08 ns, mended at ``ad17dd3``)
+     - +0.509 (sign-off at ``ad17dd3``, slow)
+     - 0
+     - +0.071 (sign-off at ``ad17dd3``, fast)
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P26
+     - ``vvp_lane``
+     - make signoff of ``a9967e2``, the partition identical to P25's: PASS
+       (29 checks); again at ``ad17dd3`` in a clone beside it: PASS (29)
+     - +0.591 (sign-off, slow)
+     - 0
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0
+     - 1,638,185 um2, 52.98%
+     - 14,078
+TOP-ROWS
 
 2. Records
 ==========
@@ -490,3 +526,6 @@ figures of the routed lane are sign-off's, at every corner.
   route did not converge, and the pocket step that mends it
 * P24: the top routed after the pocket step; the route stage's and the
   ECO stage's repairs of what the router and the base top left
+* P25 and P26: release 1.2's design with ``scan_en`` timed in shift, the
+  input FIFOs' crossing row narrowed and each mode's hand-off SDC as
+  sign-off reads it

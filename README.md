@@ -13,31 +13,26 @@ four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
 ![Routed lane partition, run P19](runs/vvp_lane_routed.png)
 
-**Status: run P19, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit `806d03b`: both levels SIGNOFF PASS, every own check
-passes, `signoff/pending` is empty. Release 1.2 is made from this
-run.**
+**Status: run P26, release 1.2's design with `scan_en` timed in the shift
+mode at both levels, the input FIFOs' crossing row narrowed to what its
+reason covers, and each mode's hand-off SDC written from the files that
+sign-off reads for it. STATUS-LINE**
 
-Run P19 ran `make signoff` from an empty build folder with the thread
-counts pinned (`ORFS_CORES=8 JOBS=4 TOP_JOBS=10`), then `make
-HANDOFF_RUN=P19` for the hand-off views, with nothing edited or run by
-hand. Record in [runs/](runs/runs.rst), Run P19.
+Run P26 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
+TOP_JOBS=10` from a clean clone of commit `a9967e2` into an empty build
+folder, but not in one piece: it was stopped after the top's pre-check,
+pulled forward to commit `474f27b` (a shift-mode correction of the
+constraints and an ECO-stage fix, neither of which changes a flow stage's
+commands), and the top's ECO stage, sign-off, own checks and hand-off
+views ran from there on the same databases. The partition was signed off
+in the uninterrupted part, and again at commit `ad17dd3` in a clone beside
+it. Record in [runs/](runs/runs.rst), runs P25 and P26.
 
-* The lane partition `vvp_lane`: **SIGNOFF PASS** (28 checks), setup
-  +0.593 ns, hold +0.038 ns.
-* The top `vvp` from the flow (base variant): sign-off's timing group
-  read four pins over their slew limit and hold endpoints under the ECO
-  stage's 0.04 ns margin, so `make signoff` ran the ECO stage: two drive
-  buffers, twelve delay cells, five floor delay stages removed, and the
-  geometry table's SRAM clock pin moved one buffer up.
-* The top after the ECO stage: **SIGNOFF PASS** (29 checks), setup
-  +0.215 ns at the slow corner, hold +0.069 ns at the fast corner, DRC
-  and LVS clean.
-* The own checks all pass, the clock-tree check with its split met
-  (0.018 ns between the levels against 0.1, 0.283 ns across them against
-  0.7) and all 33 SRAM clock pins in the early half of their windows.
-* The hand-off views (30) were built from the signed-off databases and
-  read back at three corners.
+PARTITION-AND-TOP-BULLETS
+
+The power and area recovery of runs P20 to P24 is not in this design: it
+did not give a top that signs off, and it stands as it was at commit
+`cb40da6`, from which it can be taken up again.
 
 **RTL freeze.** The RTL was frozen at commit `1e93eb7`. One change has
 landed since, with its reason: the ring node now sees the core reset on
