@@ -496,7 +496,30 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 1,638,185 um2, 52.98%
      - 14,078
-TOP-ROWS
+   * - P26
+     - ``vvp``
+     - the same run: routed (base), the same databases as P25's; timed by
+       sign-off at ``474f27b``: ``electrical`` FAIL (two slew pins, one
+       capacitance pin), which started the ECO stage
+     - +0.509 (sign-off, slow)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P26
+     - ``vvp`` (eco)
+     - first ECO stage at ``474f27b`` (two drive buffers, two floor delay
+       stages removed, one SRAM clock pin moved up): sign-off FAIL on 12
+       open port nets, their parasitics and one slew pin, stopped
+     - met (``slack`` passed; run stopped before its figures)
+     - 0
+     - met
+     - 0
+     - not run (stopped)
+     - 8,328,096 um2
+     - not read
 
 2. Records
 ==========

@@ -1,0 +1,206 @@
+.. ===========================================================================
+.. p26_clean_signoff.rst  Record of runs P25 and P26
+.. ===========================================================================
+
+=================================================================
+Runs P25 and P26: ``scan_en`` Timed in Shift, Release 1.2's Design
+=================================================================
+
+1. Runs
+=======
+
+Both runs are ``make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
+TOP_JOBS=10`` from a clean clone into an empty build folder, followed by
+``make ORFS_CORES=8 HANDOFF_RUN=Pn`` for the hand-off views, on a machine
+whose build folder was new. The design, its flow and its documents are
+release 1.2's (commit ``d0ca994``, run P19), taken back onto main by
+commit ``ddd3c4c``: the power and area recovery of runs P20 to P24 had
+not given a top that signs off, and it stands as it was at commit
+``cb40da6``. The runs carry the corrections of the constraints, of the
+sign-off configuration and of the hand-off below.
+
+=====  ================  ===========  ==============================================================
+Run    Commit            Start        Outcome
+=====  ================  ===========  ==============================================================
+P25    ``7c4cc07``       15:27        partition routed and its sign-off run: ``constrained``,
+                                      ``exceptions`` and ``crossings`` failed on the first form of
+                                      the ``scan_en`` constraints (Section 2.1); stopped once its
+                                      top was routed, whose databases then served the trials of
+                                      Section 2.2
+P26    ``a9967e2``,      16:25        the release run, in three steps (Section 3)
+       ``474f27b``
+=====  ================  ===========  ==============================================================
+
+The two commits differ only in the constraints' sign-off modes and in the
+sign-off configuration. The flow reads the constraints in its own mode,
+whose commands are the same in both, so P26's flow databases repeat
+P25's with the thread counts pinned.
+
+2. Changes
+==========
+
+2.1 ``scan_en`` in the shift mode
+---------------------------------
+
+Release 1.2 held ``scan_en`` by case analysis in both sign-off modes (0 in
+``func``, 1 in ``shift``). A net held constant has no timing arcs, so no
+sign-off mode timed its setup or its hold, and the flow's own mode
+bounded its setup only and set its hold false.
+
+The first form (run P25, commit ``7c4cc07``) gave ``scan_en`` one input
+delay in each clock domain, from that domain's mean register arrival, with
+its paths between two domains' clocks false. Sign-off rejected it at both
+levels:
+
+::
+
+   FAIL  constrained  18 of 19 items passed
+         fail crossings/shift: core_clk to ring_clk: no bound on the paths to ring_in_byte[0]$_DFF_PN0_/SCE, ...
+   FAIL  exceptions   2 of 3 items passed
+         fail paths: 2 of 12 exceptions match no path in any mode: set_false_path at constraints/vvp_lane.sdc:163, ...
+   FAIL  crossings    9 of 10 items passed
+         fail unlisted/shift: 612 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
+              u_view_clear.clear_enable (core_clk), ring_rst_n (asynchronous) to u_ring_node.u_core_ready_sync.stage (ring_clk)
+
+Sign-off wants every path between two unrelated clocks under a bound of
+at most one core period (``max_delay_ns``), which a 16 ns outside delay
+cannot meet, and a full false path removes the bound. The form of commit
+``a9967e2``:
+
+* In ``shift``, ``scan_en`` has the core clock's input delay (16 ns,
+  minimum 0 ns), as ``test_mode`` has. Into the core domain it is a port
+  path; into the bf, fb and ring domains (the ring domain in the
+  partition) it is a path between clocks that the tester runs in phase,
+  timed for setup and hold against the capturing register's clock.
+* In ``shift`` the crossing bounds and hold exceptions out of the core
+  domain start at the core registers (``all_registers -clock``), which
+  launch every crossing out of that domain, so they no longer reach
+  ``scan_en``. In ``func`` and in the flow they start at the clock, as
+  before.
+* The flow's own mode keeps one input delay a domain with the paths
+  between domains false, so that it repairs the hold of each scan enable
+  against its own clock; sign-off does not read that mode.
+* With ``scan_en`` free in ``shift``, the crossings check searches the
+  functional paths there too, and test mode's reset bypass sends each
+  reset port straight into its domain. A shift-only entry of scheme
+  ``other`` names the reset ports at each level, as sign-off's help
+  advises for a test mode that bypasses resets.
+
+Sign-off's early run passed ``sdc``, ``constrained`` and ``exceptions`` at
+both levels with these constraints (the placed partition and the
+synthesized top of a clone of the same commit).
+
+2.2 Trials on run P25's databases
+---------------------------------
+
+Sign-off's timing group and crossings check at commit ``a9967e2``, on run
+P25's routed partition and its routed base top (the flow stages of P25 and
+P26 are the same, Section 1), four threads:
+
+::
+
+   PASS  crossings    11 of 11 items passed
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.59139 hold_slack_ns=0.036832 timed_endpoints=11654 ...
+   FAIL  slack        36 of 39 items passed
+         fail output_setup/shift/slow_1p08V_125C: -11.08 ns (at least 0), u_lane2/scan_out[7] to scan_out[39];
+              4 of 96 endpoints miss, by 42.12 ns in all
+   PASS  exceptions   3 of 3 items passed
+         note: not proved here, and so in need of the project's proof or assertion: the multicycle paths,
+               or false paths inside one clock, at constraints/vvp.sdc:268
+
+The partition passed. At the top, ``all_registers -clock`` gives each
+partition as a register of the core clock, and a bound from the whole
+instance also covers its ``ring_clk`` pin: each partition's ring chain was
+held to one core period into its ``scan_out`` port, and its ring hold into
+the top was false, a false path inside one clock. Commit ``ad17dd3`` keeps
+only the register clock pins that the core clock reaches (2,824 at the
+top: the core flip-flops, the four partitions' ``core_clk`` pins and the
+geometry table's ``A_CLK``). On the same top the timing group then passed
+``slack``, ``constrained``, ``exceptions``, ``clocks`` and ``sdc`` (setup
++0.509 ns, hold +0.071 ns); ``electrical`` failed on two slew pins and one
+capacitance pin of the base top, which are the ECO stage's to mend.
+
+2.3 Crossing row, hand-off SDC, flat timing
+-------------------------------------------
+
+* The input FIFOs' synchroniser entry of ``signoff/vvp.toml`` named all
+  six bits of ``u_in_fifo*.u_read_pointer.binary`` while its reason
+  covers only the MSB, which synthesis merges with the Gray MSB. It now
+  names ``binary[5]``, as the output FIFO's entry did. The other crossing
+  rows of both levels were read against their reasons and name nothing
+  more.
+* Each level's hand-off SDC of a mode is now written from the files that
+  the same mode of that level's sign-off configuration lists
+  (``scripts/mode_sdc.py``), so the partition's ``func`` SDC carries the
+  false path on its scan inputs (``vvp_lane_scan_func.sdc``) that
+  sign-off reads, and ``make handoff-budgets`` checks that file.
+* Flat timing takes the mode; ``make flat-timing-shift-slow`` and
+  ``flat-timing-shift-fast`` time the shift mode across the hierarchy,
+  ``scan_en`` into the partitions included.
+
+3. Run P26
+==========
+
+Run P26 did not run in one piece:
+
+=====  ======================  ============  ==============================================================
+Step   When (27 Dec)           Commit        What ran
+=====  ======================  ============  ==============================================================
+1      16:25 to 18:42          ``a9967e2``   ``make signoff``: the partition to GDS and its sign-off
+                                             (SIGNOFF PASS, 29 checks); the top to GDS and its pre-check;
+                                             the ECO stage stopped in its floor-chain step (Section 5.2),
+                                             the top stayed at base, and the run was stopped before the
+                                             top's sign-off, which the trial of Section 2.2 had shown to
+                                             fail in shift
+2      18:10 to 19:02          ``ad17dd3``   a clone beside the run, on the run's partition databases:
+                                             the partition's sign-off again (SIGNOFF PASS, 29 checks)
+3      from 18:46              ``474f27b``   the same clone as step 1, pulled forward: the top's pre-check,
+                                             its ECO stage (``make top-eco`` with the flow stages before it
+                                             held, ``make -o``), the top's sign-off on the ECO variant, the
+                                             own checks, ``make analog-supply`` and ``make handoff``
+=====  ======================  ============  ==============================================================
+
+The commits of steps 2 and 3 change the sign-off modes of the
+constraints, whose flow-mode commands are those of step 1, and the ECO
+stage. The flow stages hash their inputs' contents, so at ``474f27b`` they
+would have run again from synthesis on a constraints file whose flow mode
+is unchanged; ``make -o`` held them, and the ECO stage read the pre-check
+of step 3. Run P26 is therefore not one uninterrupted ``make signoff``
+from a clean clone.
+
+At the end of step 1 a script started the top's sign-off on the base
+variant at ``ad17dd3``; it was stopped at 18:45, before any check had
+ended, once the ECO stage's stop had been read.
+
+4. Partition ``vvp_lane``
+=========================
+
+::
+
+   clock_balance: before   1818 sinks 2.212 to 2.499 ns, window 0.287 ns, SRAM pins 2.311 to 2.425 ns
+   clock_balance: after    1818 sinks 2.425 to 2.597 ns, window 0.172 ns, SRAM pins 2.425 to 2.512 ns
+   SIGNOFF PASS vvp_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The same in steps 1 and 2 (step 2 wrote ``18 figures ... not compared``
+for its ``--record`` in its own clone). Against run P19:
+
+=======================  ================  ================
+Figure                   Run P19           Run P26
+=======================  ================  ================
+Setup (slow)             +0.593 ns         +0.591 ns
+Hold (fast)              +0.038 ns         +0.037 ns
+Timed endpoints          9,644             11,654
+Exceptions               11                10
+Placed cells             14,077            14,078
+Cell area                255,905 um2       255,921 um2
+Power                    12.71 mW          12.71 mW
+=======================  ================  ================
+
+The 2,010 more timed endpoints are ``scan_en``'s: read in sign-off's own
+shift sessions of step 2 (its ``sta.tcl`` up to the parasitics, then the
+slack of each endpoint in the fanout of ``scan_en``), it reaches 2,011
+endpoints, with a worst setup of +17.269 ns (slow,
+``u_ring_node.line_byte[62]`` SCE) and a worst hold of +0.675 ns (fast,
+``u_side_engine.merge_read_data[62]`` SCE). The exception that went is the
+case analysis on ``scan_en`` in shift.

@@ -16,7 +16,9 @@ four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 **Status: run P26, release 1.2's design with `scan_en` timed in the shift
 mode at both levels, the input FIFOs' crossing row narrowed to what its
 reason covers, and each mode's hand-off SDC written from the files that
-sign-off reads for it. STATUS-LINE**
+sign-off reads for it. The partition is signed off; the top is not yet
+(its second ECO stage is running). Release 1.2, commit `d0ca994` (run
+P19), stays the signed-off design.**
 
 Run P26 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
 TOP_JOBS=10` from a clean clone of commit `a9967e2` into an empty build
@@ -28,7 +30,20 @@ views ran from there on the same databases. The partition was signed off
 in the uninterrupted part, and again at commit `ad17dd3` in a clone beside
 it. Record in [runs/](runs/runs.rst), runs P25 and P26.
 
-PARTITION-AND-TOP-BULLETS
+* The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks) in step 1
+  at `a9967e2` and again at `ad17dd3`, setup +0.591 ns, hold +0.037 ns;
+  `scan_en` reaches 2,011 endpoints in shift, worst setup +17.269 ns and
+  hold +0.675 ns.
+* The top `vvp` from the flow (base variant), timed by sign-off at
+  `474f27b`: setup +0.509 ns, hold +0.071 ns, `slack`, `constrained`,
+  `exceptions`, `clocks` and `sdc` pass in both modes; two slew pins and
+  one capacitance pin over their limits started the ECO stage.
+* The top after its first ECO stage (`474f27b`): sign-off failed on 12
+  open port nets and the parasitics missing on them, and on a FIFO gate
+  enable at 2.53 ns against its 2.507 ns slew limit, all left by the
+  stage's redrawing of neighbour nets (`signoff/pending`). The stage at
+  `52eba3e` no longer redraws the neighbours of drive buffers, nor any net
+  with a block pin, and runs again on the same pre-check.
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
