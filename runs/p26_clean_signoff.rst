@@ -204,3 +204,112 @@ endpoints, with a worst setup of +17.269 ns (slow,
 ``u_ring_node.line_byte[62]`` SCE) and a worst hold of +0.675 ns (fast,
 ``u_side_engine.merge_read_data[62]`` SCE). The exception that went is the
 case analysis on ``scan_en`` in shift.
+
+5. Top ``vvp``
+==============
+
+5.1 The flow and the pre-check
+------------------------------
+
+::
+
+   post_cts: core_clk_leaf, 2820 pins from 2.884 to 3.165 ns, 306 delay buffers in 3 rounds
+   post_cts: core_clk_floor, 2820 pins from 3.156 to 3.331 ns against a floor of 3.155 ns, 136 delay buffers in 3 rounds
+   post_cts: top registers 3.156 to 3.331 ns (mean 3.226), partition window 2.931 to 3.179 ns
+
+The top's detailed route held one violation from its 12th iteration and
+ended with none at its 17th, in run P25 and in run P26 alike. Sign-off's
+timing group on the base variant at ``474f27b`` (step 3; step 1's at
+``a9967e2`` read the same func reports):
+
+::
+
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_in_fifo3.u_storage.g_entry[30].u_gate.u_cell/GATE 2.675 ns (at most 2.507), _16395_/Y 2.674 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input6897/X 316.7 fF (at most 300)
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=10 setup_slack_ns=0.50927 hold_slack_ns=0.07145 timed_endpoints=37423 ...
+
+Run P19's base top read setup +0.396 ns and hold +0.0035 ns.
+
+5.2 ECO stage
+-------------
+
+Step 1's stage read the reports and stopped before any edit:
+
+::
+
+   eco: 2 pins read in the capacitance report, 1 over their limit
+   eco: 3 pins read in the slew report, 1 drivers over their limit
+   eco: 25 hold paths read in .../func/fast_1p32V_m40C/hold.rpt, 0 endpoints under 0.04 ns
+   Error: eco.tcl, 346 eco: no slow core_clk arrival at u_clock_reset.u_core_reset.release_q$_DFF_PN0_/CLK
+
+Its floor-chain step reads each register's clock arrival from the path
+iterators of its clock pin, which hold only what a search has found, and
+with no setup path, hold endpoint or weak driver to mend no step before had
+asked for timing. A session on the base top showed no path at that pin
+before a search and its slow and fast arrivals after one; ``474f27b``
+runs both searches ahead of the step.
+
+Step 3's stage (``474f27b``, eight threads):
+
+::
+
+   eco: partitions' window 2.810 to 3.061 ns, top registers 2.898 to 3.496 ns, latest allowed 3.219 ns
+   eco: floor chain core_clk_floor_delay_5017913, 8 sinks, 3.494 to 3.496 ns; stages ... (0.336 ns slow, 0.137 ns fast) removed:
+        hold from them 0.2272 ns (0 endpoints get delay cells), setup into them 4.4541 ns
+   eco: SRAM clock pin u_distributor.u_table.u_macro/A_CLK at 3.081 ns against the new middle 3.033 ns: 1 buffers up moved
+   eco: input6897/X (sg13g2_buf_1, 316.7 fF, 1 loads) now drives eco_drive_1
+   eco: _16395_/Y (sg13g2_nor4_1, 0.0 fF, 1 loads) now drives eco_drive_2
+   eco: 51 nets of the new cells' neighbours drawn again
+   eco: 2 buffers, 58 nets changed, 56 wires destroyed
+
+Its top failed sign-off:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 12 of 34679 loaded nets have no or partial parasitics (unrouted or open?): bf3_data[8], ...
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_in_fifo3.u_storage.g_entry[28].u_gate.u_cell/GATE 2.53 ns (at most 2.507), _16393_/Y 2.53 ns
+   FAIL  routing      5 of 6 items passed
+         fail opens: 12 of 34679 signal nets open: bf3_data[8] (port bf3_data[8] on Metal3 at 0.360 1012.200 um does not reach input6906/A), ...
+
+The buffer on ``input6897`` sits among the west input buffers, and the
+halo that the stage draws again around each new cell took in 12 port nets,
+which the route left open between their block pins and their input
+buffers. The gate enable beside ``_16395_`` read 2.215 ns on the base top
+and 2.53 ns after its net was drawn again. The halo had been added for
+run P18's delay cells; ``52eba3e`` keeps it for delay cells only and never
+draws again a net with a block pin, and the DRT-1231 retry of the route
+stays. The own checks of step 3 stopped on the same open nets (flat timing
+and clock tree: ``12 partially unannotated drivers``), and the step was
+stopped during the top's sign-off.
+
+Step 4's stage (``52eba3e``, twelve threads, on step 3's pre-check):
+
+::
+
+   eco: 0 nets of the new cells' neighbours drawn again
+   eco: 2 buffers, 7 nets changed, 5 wires destroyed
+
+Its top passed ``electrical`` (the two slew pins and the capacitance pin
+mended), ``slack``, ``clocks``, ``crossings``, ``ir``, ``power``,
+``gatesim`` and the other checks that had ended, but failed on one clock
+net:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 34679 loaded nets have no or partial parasitics (unrouted or open?): core_clk_leaf_delay_33_net17585
+   FAIL  routing      5 of 6 items passed
+         fail opens: 1 of 34679 signal nets open: core_clk_leaf_delay_33_net17585
+              (u_distributor.u_table.u_macro/A_CLK on Metal2 at 2796.130 988.050 um does not reach core_clk_leaf_delay_3317586/X)
+
+The geometry table's clock pin, moved one buffer up onto the net from which
+the two floor stages were also removed, was left unconnected by the route,
+with no violation reported. The same edit had routed whole in step 3's
+stage at eight threads. The step was stopped during the top's DRC.
+
+Step 5 runs the same stage at eight threads, as step 3 did.
+ECO3-RESULTS

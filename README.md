@@ -38,12 +38,13 @@ it. Record in [runs/](runs/runs.rst), runs P25 and P26.
   `474f27b`: setup +0.509 ns, hold +0.071 ns, `slack`, `constrained`,
   `exceptions`, `clocks` and `sdc` pass in both modes; two slew pins and
   one capacitance pin over their limits started the ECO stage.
-* The top after its first ECO stage (`474f27b`): sign-off failed on 12
-  open port nets and the parasitics missing on them, and on a FIFO gate
-  enable at 2.53 ns against its 2.507 ns slew limit, all left by the
-  stage's redrawing of neighbour nets (`signoff/pending`). The stage at
-  `52eba3e` no longer redraws the neighbours of drive buffers, nor any net
-  with a block pin, and runs again on the same pre-check.
+* The top after its ECO stage: at `474f27b` sign-off failed on 12 open
+  port nets, the parasitics missing on them and one slew pin, left by the
+  stage's redrawing of neighbour nets; at `52eba3e`, which redraws no
+  neighbour of a drive buffer and no net with a block pin, electrical,
+  slack, clocks, crossings and IR passed, but the route left the geometry
+  table's moved clock pin open (one net, `signoff/pending`). The stage runs
+  again at eight threads, as the first one did.
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
