@@ -831,6 +831,25 @@ while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
 }
 puts "eco: $antenna_rounds antenna repair rounds after the detailed route"
+
+# Each net onto which an SRAM clock pin moved is drawn once more on its own,
+# from a global route that starts with the pin already on it: in run P26
+# (step 4) the route left u_distributor.u_table.u_macro/A_CLK unconnected on
+# the net that it had been moved to, with no violation reported, while the
+# same edit had routed whole in step 3.
+if {[llength $sram_moves]} {
+    global_route -start_incremental
+    foreach move $sram_moves {
+        set net [[lindex $move 0] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: SRAM clock net [$net getName] drawn again, [llength [$net getITerms]] pins"
+    }
+    global_route -end_incremental
+    eco_detailed_route
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
