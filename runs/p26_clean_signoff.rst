@@ -311,5 +311,31 @@ the two floor stages were also removed, was left unconnected by the route,
 with no violation reported. The same edit had routed whole in step 3's
 stage at eight threads. The step was stopped during the top's DRC.
 
-Step 5 runs the same stage at eight threads, as step 3 did.
+Step 5 ran the same stage at eight threads, as step 3 had; its route
+repeated step 4's iteration by iteration (1,226, 1,233 violations ...) and
+it was stopped. The geometry table's clock pin had been driven by
+``core_clk_leaf_delay_3417587`` (``sg13g2_buf_8``, eight loads) and moved
+onto that buffer's input net, which the floor chain does not share, so the
+open follows from the route alone. Commit ``37ea8e2`` draws each net onto
+which an SRAM clock pin moved once more on its own, from a global route that
+starts with the pin on it; step 7 runs the stage with it.
 ECO3-RESULTS
+
+6. Hand-off SDC and Budgets
+===========================
+
+``make handoff HANDOFF_RUN=P26 HANDOFF_TOP_VARIANT=base
+HANDOFF_TOP_SIGNOFF=build/signoff/vvp.pre`` after step 5, on the
+partition and the base top with the pre-check's parasitics (not a
+signed-off hand-off), shows the corrected hand-off SDC:
+
+::
+
+   PASS hand-off budgets: margins core_in +3.993, core_out +4.974, ring_in +25.821, ring_out +25.261 ns against the split
+   PASS hand-off read-back slow: setup +0.509 ns at u_out_fifo.fb_first$_DFFE_PN0P_/D, hold +0.147 ns ...
+   PASS hand-off read-back typ: setup +2.420 ns at u_out_fifo.fb_first$_DFFE_PN0P_/D, hold +0.111 ns ...
+
+``vvp_lane/vvp_lane_func.sdc`` now carries the false path from
+``scan_in[0]`` to ``scan_in[7]`` that sign-off reads in func, and
+``vvp/vvp_shift.sdc`` gives ``scan_en`` its 16 ns from the core clock
+with no case analysis; ``make handoff-budgets`` read the former.

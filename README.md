@@ -43,8 +43,12 @@ it. Record in [runs/](runs/runs.rst), runs P25 and P26.
   stage's redrawing of neighbour nets; at `52eba3e`, which redraws no
   neighbour of a drive buffer and no net with a block pin, electrical,
   slack, clocks, crossings and IR passed, but the route left the geometry
-  table's moved clock pin open (one net, `signoff/pending`). The stage runs
-  again at eight threads, as the first one did.
+  table's moved clock pin open (one net, `signoff/pending`). The stage at
+  `37ea8e2` draws that net again on its own after the route and runs on
+  the same pre-check.
+* The hand-off views of the partition and of the base top, with the
+  pre-check's parasitics, are built to show the hand-off SDC of each mode;
+  they are not a signed-off hand-off.
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
