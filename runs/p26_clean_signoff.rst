@@ -335,7 +335,12 @@ signed-off hand-off), shows the corrected hand-off SDC:
    PASS hand-off read-back slow: setup +0.509 ns at u_out_fifo.fb_first$_DFFE_PN0P_/D, hold +0.147 ns ...
    PASS hand-off read-back typ: setup +2.420 ns at u_out_fifo.fb_first$_DFFE_PN0P_/D, hold +0.111 ns ...
 
-``vvp_lane/vvp_lane_func.sdc`` now carries the false path from
+   PASS hand-off read-back fast: setup +3.523 ns at u_out_fifo.fb_first$_DFFE_PN0P_/D, hold +0.071 ns ...
+   PASS hand-off GDS: 378137 instances in vvp, 4 vvp_lane, 1 vvp_pll, 1 RM_IHPSG13_1P_256x64_c2_bm_bist, 16 RM_IHPSG13_2P_512x32_c2_bm_bist, 12 empty cells as listed
+   FAIL hand-off manifest: sign-off report of vvp: [Errno 2] No such file or directory: '.../build/signoff/vvp/report.json'
+
+The manifest fails, as it must: no sign-off report of the top is there to
+compare with. ``vvp_lane/vvp_lane_func.sdc`` now carries the false path from
 ``scan_in[0]`` to ``scan_in[7]`` that sign-off reads in func, and
 ``vvp/vvp_shift.sdc`` gives ``scan_en`` its 16 ns from the core clock
 with no case analysis; ``make handoff-budgets`` read the former.
