@@ -138,14 +138,27 @@ foreach pin $boundary {
         }
     }
 }
+# An endpoint whose hold an exception of the SDC removes but whose setup is
+# timed is counted apart: in shift, test mode's reset bypass takes the reset
+# ports straight to the partitions' reset pins, whose removal the SDC sets
+# false as for every asynchronous reset assertion (run P26: 2,308 such
+# pins), while their recovery stays bounded.
 set unconstrained {}
+set setup_only 0
 dict for {end_name end} $crossing {
     if {[get_property $end slack_$delay] eq "INF"} {
+        if {$delay eq "min" && [get_property $end slack_max] ne "INF"} {
+            incr setup_only
+            continue
+        }
         lappend unconstrained $end_name
     }
 }
 set crossing_ends [dict size $crossing]
 puts "flat: $crossing_ends crossing endpoints, $dead_ends fanout ends at arcs disabled by case analysis"
+if {$delay eq "min"} {
+    puts "flat: $setup_only crossing endpoints timed for setup only, their hold removed by an exception"
+}
 foreach pin [lrange $unconstrained 0 19] {
     puts "  unconstrained crossing endpoint $pin"
 }
@@ -177,6 +190,9 @@ proc shown {slack} {
 }
 set figures "worst $check [shown $worst_all] all paths, [shown $worst_crossing] across partitions,\
 $crossing_ends crossing endpoints, [llength $unconstrained] unconstrained"
+if {$delay eq "min"} {
+    append figures ", $setup_only with hold excepted"
+}
 if {[llength $failures]} {
     puts "FAIL $name: [join $failures {, }]; $figures"
     exit 1
