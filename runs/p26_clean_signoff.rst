@@ -319,7 +319,19 @@ onto that buffer's input net, which the floor chain does not share, so the
 open follows from the route alone. Commit ``37ea8e2`` draws each net onto
 which an SRAM clock pin moved once more on its own, from a global route that
 starts with the pin on it; step 7 runs the stage with it.
-ECO3-RESULTS
+
+Step 7's stage (``37ea8e2``, eight threads):
+
+::
+
+   eco: 0 nets of the new cells' neighbours drawn again
+   eco: 2 buffers, 7 nets changed, 5 wires destroyed
+   eco: 0 antenna repair rounds after the detailed route
+   eco: SRAM clock net core_clk_leaf_delay_33_net17585 drawn again, 3 pins
+
+Its top's sign-off at ``37ea8e2`` passed ``parasitics`` but for the
+pending rows that no longer failed under it, and was stopped; ``82cb1df``
+empties ``signoff/pending``, and step 8 signed the same top off.
 
 6. Hand-off SDC and Budgets
 ===========================

@@ -520,6 +520,29 @@ figures of the routed lane are sign-off's, at every corner.
      - not run (stopped)
      - 8,328,096 um2
      - not read
+   * - P26
+     - ``vvp`` (eco)
+     - second ECO stage at ``52eba3e`` (no neighbour nets drawn again):
+       sign-off FAIL on one open net, the moved SRAM clock pin; stopped
+     - met (``slack`` passed)
+     - 0
+     - met
+     - 0
+     - not run (stopped)
+     - 8,328,096 um2
+     - not read
+   * - P26
+     - ``vvp`` (eco)
+     - third ECO stage at ``37ea8e2`` (the moved SRAM clock pin's net
+       drawn again on its own), signed off at ``82cb1df``: every check
+       but DRC passed at this writing
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - running
+     - 8,328,096 um2
+     - see the record
 
 2. Records
 ==========

@@ -16,39 +16,41 @@ four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 **Status: run P26, release 1.2's design with `scan_en` timed in the shift
 mode at both levels, the input FIFOs' crossing row narrowed to what its
 reason covers, and each mode's hand-off SDC written from the files that
-sign-off reads for it. The partition is signed off; the top is not yet
-(its second ECO stage is running). Release 1.2, commit `d0ca994` (run
-P19), stays the signed-off design.**
+sign-off reads for it. The partition is signed off; the ECO top has
+passed every sign-off check but DRC, which is running, and every own check
+but the analog-supply check, which follows it. Release 1.2, commit
+`d0ca994` (run P19), stays the signed-off design until then.**
 
 Run P26 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
 TOP_JOBS=10` from a clean clone of commit `a9967e2` into an empty build
-folder, but not in one piece: it was stopped after the top's pre-check,
-pulled forward to commit `474f27b` (a shift-mode correction of the
-constraints and an ECO-stage fix, neither of which changes a flow stage's
-commands), and the top's ECO stage, sign-off, own checks and hand-off
-views ran from there on the same databases. The partition was signed off
-in the uninterrupted part, and again at commit `ad17dd3` in a clone beside
-it. Record in [runs/](runs/runs.rst), runs P25 and P26.
+folder. The partition was signed off there. The run was stopped after the
+top's pre-check, pulled forward in the same clone through commits that
+change only the constraints' sign-off modes, the ECO stage and the pending
+list, and the top's ECO stage ran three times (`make top-eco` with the
+flow stages before it held, `make -o`); the top's sign-off and the own
+checks run at commit `82cb1df`. Record in
+[runs/](runs/runs.rst), runs P25 and P26.
 
-* The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks) in step 1
-  at `a9967e2` and again at `ad17dd3`, setup +0.591 ns, hold +0.037 ns;
+* The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks) at
+  `a9967e2` and again at `ad17dd3`, setup +0.591 ns, hold +0.037 ns;
   `scan_en` reaches 2,011 endpoints in shift, worst setup +17.269 ns and
   hold +0.675 ns.
-* The top `vvp` from the flow (base variant), timed by sign-off at
-  `474f27b`: setup +0.509 ns, hold +0.071 ns, `slack`, `constrained`,
-  `exceptions`, `clocks` and `sdc` pass in both modes; two slew pins and
-  one capacitance pin over their limits started the ECO stage.
-* The top after its ECO stage: at `474f27b` sign-off failed on 12 open
-  port nets, the parasitics missing on them and one slew pin, left by the
-  stage's redrawing of neighbour nets; at `52eba3e`, which redraws no
-  neighbour of a drive buffer and no net with a block pin, electrical,
-  slack, clocks, crossings and IR passed, but the route left the geometry
-  table's moved clock pin open (one net, `signoff/pending`). The stage at
-  `37ea8e2` draws that net again on its own after the route and runs on
-  the same pre-check.
-* The hand-off views of the partition and of the base top, with the
-  pre-check's parasitics, are built to show the hand-off SDC of each mode;
-  they are not a signed-off hand-off.
+* The top `vvp` from the flow (base variant): setup +0.509 ns, hold
+  +0.071 ns; two slew pins and one capacitance pin over their limits
+  started the ECO stage (two drive buffers, two floor delay stages
+  removed, the geometry table's clock pin moved one buffer up).
+* The top after its ECO stage, at `82cb1df`: every sign-off check that has
+  ended passes, DRC running; `scan_en` reaches 7,158
+  endpoints in shift, worst setup +12.525 ns and hold +0.569 ns. The ECO
+  stage's first two tops failed sign-off on open nets that its route left
+  (12 port nets redrawn as neighbours of a drive buffer; then the moved
+  SRAM clock pin), mended at `52eba3e` and `37ea8e2`.
+* The own checks pass, flat timing in func and in shift among them
+  (`flat-timing-fast` and `flat-timing-shift-fast` from commit `d209e37`,
+  which counts the reset pins whose removal the SDC excepts apart from
+  unconstrained endpoints).
+* The hand-off views follow the top's sign-off; those in the integration
+  notes are still run P19's.
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
