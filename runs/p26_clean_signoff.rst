@@ -356,3 +356,46 @@ compare with. ``vvp_lane/vvp_lane_func.sdc`` now carries the false path from
 ``scan_in[0]`` to ``scan_in[7]`` that sign-off reads in func, and
 ``vvp/vvp_shift.sdc`` gives ``scan_en`` its 16 ns from the core clock
 with no case analysis; ``make handoff-budgets`` read the former.
+
+7. Step 8: the Top's Sign-off and the Own Checks
+================================================
+
+``make signoff-top SIGNOFF_FLAGS=--record`` at ``82cb1df`` on step 7's
+ECO top, with ``make -k own-checks`` beside it. Every check that had ended
+at this writing passed (lock, design, size, placement, structure, antenna,
+grid, equiv, crossings, parasitics, electrical, corners, slack, macros,
+coverage, gatesim, exceptions, constrained, clocks, power, sdc, routing,
+rtl, mutants, ir, lvs); DRC was running.
+
+Read in sign-off's own shift sessions (as for the partition, Section 4),
+``scan_en`` reaches 7,158 endpoints of the top, with a worst setup of
++12.525 ns (slow) and a worst hold of +0.569 ns (fast), both at
+``u_in_fifo1`` (a FIFO entry gate's SCE and ``head_data[13]`` SCE).
+
+::
+
+   PASS scan-sim-lane: 8 of 8 chains shifted at their listed lengths (169 to 258), 1971 of 1971 flip-flops on chains
+   PASS scan-sim-top: 48 of 48 chains shifted at their listed lengths (64 to 547), 14868 of 14868 flip-flops on chains
+   PASS reset-sim-lane, PASS reset-sim-top
+   PASS flat timing slow: worst setup +0.615 ns all paths, +1.351 ns across partitions, 636 crossing endpoints, 0 unconstrained
+   PASS flat timing shift slow: worst setup +1.611 ns all paths, +1.611 ns across partitions, 10812 crossing endpoints, 0 unconstrained
+   FAIL flat timing shift fast: 2308 unconstrained crossing endpoints; worst hold +0.009 ns all paths, +0.282 ns across partitions
+   PASS clock tree: insertion 2.897 to 3.174 ns, skew 0.277 ns, top 0.979 ns, partition 2.189 ns, SRAM pins late 0 of 33
+   PASS floorplan figures: vvp_lane utilization 53.0%, widest channel 29.76 um (limit 30)
+   PASS PLL halo: 0 cells, 0 signal shapes in the halo, 34679 routed nets read
+   PASS IR split vvp: VDD 1.03% + 0.33% = 1.35%, VSS 0.79% + 0.41% = 1.20%, VDDA 0.01%, VSSA 0.01%
+
+The 2,308 endpoints were the partitions' reset pins: in shift, test mode's
+reset bypass takes the reset ports straight to them, and the SDC sets their
+removal false as for every asynchronous reset assertion, while their
+recovery stays bounded. ``d209e37`` counts such endpoints apart; from it,
+on the same netlists and parasitics:
+
+::
+
+   PASS flat timing shift fast: worst hold +0.009 ns all paths, +0.282 ns across partitions, 10812 crossing endpoints, 0 unconstrained, 2308 with hold excepted
+   PASS flat timing fast: worst hold +0.009 ns all paths, +0.282 ns across partitions, 636 crossing endpoints, 0 unconstrained, 0 with hold excepted
+
+The clock tree's split: partition skew 0.259 ns (limit 0.3), between the
+levels 0.006 ns of insertion and 0.015 ns of skew (limit 0.1), the
+geometry table's ``A_CLK`` at 2.954 ns in the window of 2.897 to 3.174 ns.
