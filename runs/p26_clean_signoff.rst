@@ -399,3 +399,24 @@ on the same netlists and parasitics:
 The clock tree's split: partition skew 0.259 ns (limit 0.3), between the
 levels 0.006 ns of insertion and 0.015 ns of skew (limit 0.1), the
 geometry table's ``A_CLK`` at 2.954 ns in the window of 2.897 to 3.174 ns.
+
+8. Step 9: DRC of Step 7's Top
+==============================
+
+Step 8's sign-off was stopped with the session while its DRC ran. In the
+next session, on the same machine and the same clone at ``82cb1df``,
+``signoff run signoff/vvp.toml -D variant=eco --only drc -j 4 --out
+build/signoff/vvp_drc`` on step 7's ECO top:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5219 s
+         note: black boxes, not checked inside: vvp_lane (passed in build/signoff/vvp_lane/report.json)
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+         note: density was not checked
+   SIGNOFF PARTIAL vvp (not signed off): 1 passed; not run: ...
+
+Every check of the top has so passed on step 7's ECO top, in two sign-off
+runs (step 8 without its DRC, and this one), which is not one SIGNOFF PASS.
+Run P27 is one ``make signoff`` from a clean clone of ``4043544``, whose
+flow and ECO stage are those of step 7.
