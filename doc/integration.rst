@@ -18,7 +18,7 @@ The block holds four copies of the hardened partition ``vvp_lane``, one
 interface specification and the implementation in the specification.
 
 Figures marked with a run come from that run. The figures of these notes
-are run P19's, the clean run from which release 1.2 is made, with the top
+are run P27's, the clean run from which release 1.3 is made, with the top
 after its ECO stage, and its views were gathered from the signed-off
 databases (the partition's and the ECO top's) and their sign-off
 parasitics.
@@ -117,31 +117,32 @@ lines of the project's SDC are appended to each file.
 
 Each view is read back by the tool that will use it, as part of ``make
 views``. A read-back that cannot run, or that sees any tool warning while it
-reads, fails. The checks and their results on the views of run P19 are
+reads, fails. The checks and their results on the views of run P27 are
 listed below.
 
 =========================  ===================================================  ==========================================
-Check                      Reads                                                Run P19
+Check                      Reads                                                Run P27
 =========================  ===================================================  ==========================================
-``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.215 ns, hold +0.162 ns
+``handoff-readback-slow``  OpenROAD: cell and SRAM views, partition and PLL     pass, setup +0.509 ns, hold +0.135 ns
                            LEF and Liberty (pins compared), top netlist, SPEF
                            and func SDC
-``handoff-readback-typ``   as above, typical corner                             pass, setup +2.626 ns, hold +0.129 ns
-``handoff-readback-fast``  as above, fast corner                                pass, setup +3.618 ns, hold +0.069 ns
-``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 378,600 instances in ``vvp``,
+``handoff-readback-typ``   as above, typical corner                             pass, setup +2.419 ns, hold +0.096 ns
+``handoff-readback-fast``  as above, fast corner                                pass, setup +3.522 ns, hold +0.062 ns
+``handoff-gds``            KLayout: top cell, outline, 4 partitions, 1 PLL,     pass, 378,427 instances in ``vvp``,
                            1 1P SRAM, 16 2P SRAMs, empty cells against list     12 empty cells
 ``handoff-budgets``        OpenSTA: flat netlists and SPEF, partition func SDC  pass (Section 10.2)
 =========================  ===================================================  ==========================================
 
 The slack of the read-back is reported and not judged. On the views of run
-P19 its setup at the slow corner, +0.215 ns, equals the ECO top's sign-off
+P27 its setup at the slow corner, +0.509 ns, equals the ECO top's sign-off
 figure in the func mode, and hold is met at every corner.
 
 The SDC writer and the read-back take the standard-cell Liberty from the
 flow's copy of the cell library, as the flow and sign-off do. The PDK's own
-copy differs from it, and with it the read-back gave setup +0.146 ns and
-hold -0.174 ns at the slow corner, and the partition's SDC took another
-reference register for its ``ring_clk`` budgets than sign-off had.
+copy differs from it, and with it the read-back of run P10 gave setup
++0.146 ns and hold -0.174 ns at the slow corner, and the partition's SDC
+took another reference register for its ``ring_clk`` budgets than sign-off
+had.
 
 2.3 Empty cells and stand-ins
 -----------------------------
@@ -149,7 +150,7 @@ reference register for its ``ring_clk`` budgets than sign-off had.
 The flow's top GDS already holds the partition and SRAM layouts. The merge
 compares every cell that it finds filled with the cell of the same name in
 the partition GDS and the SRAM GDS files of the PDK, and fills a cell that is
-empty from its source. In run P19 every filled cell matched, and only the
+empty from its source. In run P27 every filled cell matched, and only the
 PLL cell was filled. ``vvp/empty_cells.txt`` lists the empty cells with
 the source files that leave each empty as well, and the cells that the merge
 filled. The cells listed below have no layout in ``vvp/vvp.gds``.
@@ -172,7 +173,7 @@ Note that 106 cells below the top in the flow's GDS hold some shapes twice,
 because the flow's merge adds a cell that two GDS files share by name once
 from each (standard cells from the partition's GDS and the cell library's
 GDS, SRAM leaf cells from both SRAM files). The copies are identical, and
-DRC and LVS of run P19 were clean on this GDS. The cells are listed at the
+DRC and LVS of run P27 were clean on this GDS. The cells are listed at the
 end of ``empty_cells.txt``.
 
 3. Outline and Pins
@@ -183,7 +184,7 @@ end of ``empty_cells.txt``.
 
 The die is 4,080.00 by 2,041.20 um, and its core keeps 1.92 um at the west
 and east edges and 3.78 um at the south and north edges. The macros of run
-P19 (as in runs P15 to P18) are placed as listed below, in um from the die's south-west corner.
+P27 (as in runs P15 to P26) are placed as listed below, in um from the die's south-west corner.
 
 ==================================  ===========  ==========================================
 Instance                            Orientation  Box
@@ -216,7 +217,7 @@ are placed by edge as follows:
 * South, on Metal4: ``scan_in`` in the west pocket, ``scan_out`` in the east
   pocket and ``scan_en`` at the centre.
 
-The pins of run P19 (as in runs P15 to P18) are listed below, with the span of their centres along
+The pins of run P27 (as in runs P15 to P26) are listed below, with the span of their centres along
 the edge (y on the west and east edges, x on the north and south edges).
 
 .. include:: integration_pins.rst
@@ -250,19 +251,19 @@ and meet no core net.
 4.2 IR drop
 -----------
 
-The static drops of run P19, ECO top (``make ir-split``) are listed below against
+The static drops of run P27, ECO top (``make ir-split``) are listed below against
 the shares of the specification, Section 8.1.
 
 ========  ===========  ===============  ==========  =============
 Supply    Top          Each partition   Total       Limit
 ========  ===========  ===============  ==========  =============
-``VDD``   0.77%        0.33%            1.10%       3% (1.5% each)
-``VSS``   0.90%        0.41%            1.31%       3% (1.5% each)
+``VDD``   1.03%        0.33%            1.35%       3% (1.5% each)
+``VSS``   0.79%        0.41%            1.20%       3% (1.5% each)
 ``VDDA``  0.01%                         0.01%       2%
 ``VSSA``  0.01%                         0.01%       2%
 ========  ===========  ===============  ==========  =============
 
-In the LVS extraction of the ECO top of run P19, ``VDDA`` and ``VSSA`` are
+In the LVS extraction of the ECO top of run P27, ``VDDA`` and ``VSSA`` are
 nets of their own: each joins only its north pin and the PLL's pin of the
 same name (``make analog-supply``, which reads the extraction that
 sign-off's LVS leaves).
@@ -305,17 +306,17 @@ Clock              Frequency   Use
 The 115 MHz core clock is made by the PLL and passes the test mux at
 ``u_clock_reset.u_clock_mux.u_cell``, whose output is the root of
 ``core_clk``. The insertion from each clock's source to the top's registers
-on the views of run P19 is given below, the partitions' registers aside. The
+on the views of run P27 is given below, the partitions' registers aside. The
 source of ``core_clk`` is the PLL's ``CLK_OUT`` pin, and the others start at
 their ports.
 
 ==============  ==========  ==================  ========  ==================  ========
 Clock           Registers   Slow, range (ns)    Mean      Fast, range (ns)    Mean
 ==============  ==========  ==================  ========  ==================  ========
-``bf_clk``      3,824       1.807 to 2.201      2.042     0.774 to 0.943      0.881
-``fb_clk``      64          0.691 to 0.727      0.700     0.294 to 0.310      0.300
-``ring_clk``    277         1.058 to 1.221      1.189     0.449 to 0.525      0.510
-``core_clk``    2,819       3.458 to 3.742      3.612     1.539 to 1.687      1.602
+``bf_clk``      3,824       1.732 to 2.156      2.022     0.741 to 0.933      0.871
+``fb_clk``      64          0.703 to 0.744      0.712     0.302 to 0.326      0.309
+``ring_clk``    277         1.097 to 1.259      1.221     0.461 to 0.532      0.518
+``core_clk``    2,819       2.947 to 3.228      3.109     1.318 to 1.425      1.373
 ==============  ==========  ==================  ========  ==================  ========
 
 The outside delays of Section 10.1 count from the mean arrival at the
@@ -425,7 +426,7 @@ each of one clock domain, with ``scan_en`` as the shift enable and the clock
 gates' test enable. In test mode the tester drives ``scan_clk``,
 ``bf_clk``, ``fb_clk`` and ``ring_clk`` at 40 ns in phase, and ``scan_en``
 switches 16.0 ns after their edge (Section 10.1): it is timed from the core
-clock into every domain on that relation. The chains of run P19 (as in runs P15 to P18) are listed below, with ``k`` the
+clock into every domain on that relation. The chains of run P27 (as in runs P15 to P26) are listed below, with ``k`` the
 lane. They hold 14,868 flip-flops in all.
 
 ==========================  ==========  ==============  ================
@@ -480,15 +481,15 @@ outside delay on its ``core_clk`` ports and 26.2 ns on its ``ring_clk``
 ports. ``vvp_lane_budget.sdc`` carries these budgets, and
 ``vvp_lane_budget.txt`` sets each beside the worst outside delay that the
 top actually leaves the partition in flat timing of the four copies. The
-figures of run P19 at the slow corner, func mode, are listed below.
+figures of run P27 at the slow corner, func mode, are listed below.
 
 ==========================  ==========  ===========  ===========  ===========================
 Ports                       Clock       Budget (ns)  Flat (ns)    Worst pin
 ==========================  ==========  ===========  ===========  ===========================
-inputs                      core_clk    5.695        1.812        ``u_lane0/rd_ready``
-outputs                     core_clk    5.695        0.734        ``u_lane2/rd_data[0]``
-``ring_in``, valid          ring_clk    26.200       0.392        ``u_lane0/ring_in[6]``
-``ring_out``, valid         ring_clk    26.200       0.986        ``u_lane2/ring_out_valid``
+inputs                      core_clk    5.695        1.702        ``u_lane0/rd_ready``
+outputs                     core_clk    5.695        0.720        ``u_lane3/rd_data[20]``
+``ring_in``, valid          ring_clk    26.200       0.379        ``u_lane0/ring_in[0]``
+``ring_out``, valid         ring_clk    26.200       0.939        ``u_lane3/ring_out_valid``
 ==========================  ==========  ===========  ===========  ===========================
 
 The flat figure is the data arrival at the partition's first leaf pin (for an
@@ -502,9 +503,9 @@ partition's own SDC departs from the split.
 11. Open Misses
 ===============
 
-Both levels of run P19 are signed off, the top after its ECO stage, and
+Both levels of run P27 are signed off, the top after its ECO stage, and
 every own check passes; the sign-off pending list is empty. ``signoff run
---release`` passes on the partition and on the ECO top of run P19.
+--release`` passes on the partition and on the ECO top of run P27.
 
 The following also stand open for integration:
 

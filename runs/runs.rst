@@ -535,14 +535,49 @@ figures of the routed lane are sign-off's, at every corner.
      - ``vvp`` (eco)
      - third ECO stage at ``37ea8e2`` (the moved SRAM clock pin's net
        drawn again on its own), signed off at ``82cb1df``: every check
-       but DRC passed at this writing
-     - see the record
+       passed, DRC in a run of its own (``--only drc``) after the
+       session that ran the rest had ended
+     - met (``slack`` passed)
      - 0
-     - see the record
+     - met
      - 0
-     - running
+     - 0
      - 8,328,096 um2
-     - see the record
+     - not read
+   * - P27
+     - ``vvp_lane``
+     - make signoff of ``4043544`` from a clean clone: SIGNOFF PASS
+       (29), release bars PASS (30)
+     - +0.591
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,638,185 um2, 52.98%
+     - 14,078
+   * - P27
+     - ``vvp`` (base)
+     - the same run: routed; pre-check failed ``electrical`` (two slew
+       pins, one capacitance pin), so the ECO stage ran
+     - +0.509
+     - 0
+     - +0.071
+     - 0
+     - not run
+     - 8,328,096 um2
+     - not read
+   * - P27
+     - ``vvp`` (eco)
+     - the same run, after the ECO stage: SIGNOFF PASS (30), release
+       bars PASS (31); every own check passes; the hand-off views, release
+       1.3
+     - +0.509
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 34,862
 
 2. Records
 ==========
@@ -575,3 +610,5 @@ figures of the routed lane are sign-off's, at every corner.
 * P25 and P26: release 1.2's design with ``scan_en`` timed in shift, the
   input FIFOs' crossing row narrowed and each mode's hand-off SDC as
   sign-off reads it
+* P27: one clean make signoff of that design, both levels signed off,
+  release 1.3

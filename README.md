@@ -9,48 +9,38 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P19 (ECO)](runs/vvp_routed.png)
+![Routed top level, run P27 (ECO)](runs/vvp_routed.png)
 
-![Routed lane partition, run P19](runs/vvp_lane_routed.png)
+![Routed lane partition, run P27](runs/vvp_lane_routed.png)
 
-**Status: run P26, release 1.2's design with `scan_en` timed in the shift
-mode at both levels, the input FIFOs' crossing row narrowed to what its
-reason covers, and each mode's hand-off SDC written from the files that
-sign-off reads for it. The partition is signed off; the ECO top has
-passed every sign-off check but DRC, which is running, and every own check
-but the analog-supply check, which follows it. Release 1.2, commit
-`d0ca994` (run P19), stays the signed-off design until then.**
+**Status: release 1.3, run P27. Both levels are signed off from one `make
+signoff` from a clean clone, with `scan_en` timed in the shift mode at both
+levels, the input FIFOs' crossing row narrowed to what its reason covers,
+and each mode's hand-off SDC written from the files that sign-off reads for
+it. Every own check passes, `signoff run --release` passes on both levels,
+and `signoff/pending` is empty.**
 
-Run P26 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
-TOP_JOBS=10` from a clean clone of commit `a9967e2` into an empty build
-folder. The partition was signed off there. The run was stopped after the
-top's pre-check, pulled forward in the same clone through commits that
-change only the constraints' sign-off modes, the ECO stage and the pending
-list, and the top's ECO stage ran three times (`make top-eco` with the
-flow stages before it held, `make -o`); the top's sign-off and the own
-checks run at commit `82cb1df`. Record in
-[runs/](runs/runs.rst), runs P25 and P26.
+Run P27 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
+TOP_JOBS=10` from a clean clone of commit `4043544` into an empty build
+folder, then `make ORFS_CORES=8 HANDOFF_RUN=P27` for the hand-off views in
+the same clone. Record in [runs/](runs/runs.rst), run P27 (runs P25 and
+P26 for the changes and the ECO stage's repairs that led to it).
 
-* The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks) at
-  `a9967e2` and again at `ad17dd3`, setup +0.591 ns, hold +0.037 ns;
-  `scan_en` reaches 2,011 endpoints in shift, worst setup +17.269 ns and
-  hold +0.675 ns.
+* The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks), setup
+  +0.591 ns, hold +0.037 ns; `scan_en` reaches 2,011 endpoints in shift,
+  worst setup +17.269 ns and hold +0.675 ns (read on run P26's
+  databases, whose DEF and netlist are identical).
 * The top `vvp` from the flow (base variant): setup +0.509 ns, hold
   +0.071 ns; two slew pins and one capacitance pin over their limits
   started the ECO stage (two drive buffers, two floor delay stages
   removed, the geometry table's clock pin moved one buffer up).
-* The top after its ECO stage, at `82cb1df`: every sign-off check that has
-  ended passes, DRC running; `scan_en` reaches 7,158
-  endpoints in shift, worst setup +12.525 ns and hold +0.569 ns. The ECO
-  stage's first two tops failed sign-off on open nets that its route left
-  (12 port nets redrawn as neighbours of a drive buffer; then the moved
-  SRAM clock pin), mended at `52eba3e` and `37ea8e2`.
-* The own checks pass, flat timing in func and in shift among them
-  (`flat-timing-fast` and `flat-timing-shift-fast` from commit `d209e37`,
-  which counts the reset pins whose removal the SDC excepts apart from
-  unconstrained endpoints).
-* The hand-off views follow the top's sign-off; those in the integration
-  notes are still run P19's.
+* The top after its ECO stage: **SIGNOFF PASS** (30 checks), setup
+  +0.509 ns, hold +0.062 ns; `scan_en` reaches 7,158 endpoints in shift,
+  worst setup +12.525 ns and hold +0.569 ns (read on run P26's ECO
+  top, whose DEF and netlist are identical).
+* The own checks pass, flat timing in func and in shift among them, and
+  the 30 hand-off views are read back at three corners (integration notes,
+  Section 2).
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
@@ -62,34 +52,35 @@ landed since, with its reason: the ring node now sees the core reset on
 
 ## Targets
 
-The targets of the requirements are listed against the figures of run P19
-(one `make signoff` from a clean clone of commit `806d03b`). Each figure
+The targets of the requirements are listed against the figures of run P27
+(one `make signoff` from a clean clone of commit `4043544`). Each figure
 names the check that produced it; the top's are the ECO top's unless
 marked.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup +0.593 ns, hold +0.038 ns, met | sign-off `slack`, run P19 |
-| Core clock, top | 8.695 ns (115 MHz) | setup +0.215 ns (slow corner), hold +0.069 ns, met (base variant: setup +0.396 ns, hold +0.0035 ns) | sign-off `slack`, run P19 |
-| Timing across the levels | met | setup +0.429 ns (+1.439 ns across partitions); hold +0.011 ns (+0.258 ns across partitions) | `make flat-timing-slow`, `flat-timing-fast`, run P19 ECO top |
-| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P19 |
-| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P19 |
-| Port-register skew | 0.5 ns | lane 0.108 ns; top 0.235 ns | sign-off `clocks`, run P19 |
-| Clock slew | 150 ps (typical) | lane 90.4 ps; top 71.9 ps | sign-off `clocks`, run P19 |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels (base top: two clock-gate enable nets at 2.75 ns against 2.51, mended by the ECO stage) | sign-off `electrical`, run P19 |
-| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P19 |
-| Utilization per partition | 52% within 1 point | 52.98% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P19 |
-| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P19 |
-| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P19 ECO top |
-| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 3.392 to 3.674 ns; skew 0.283 ns; split met (between levels 0.002 ns late end and 0.018 ns skew against 0.1, partition 0.259 ns against 0.3); 0 of 33 SRAM clock pins in the late half | `make clock-tree-check`, run P19 ECO top |
-| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 0.77% + 0.33%, VSS 0.90% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P19 ECO top |
-| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P19 ECO top |
+| Core clock, lane | 8.695 ns (115 MHz) | setup +0.591 ns, hold +0.037 ns, met | sign-off `slack`, run P27 |
+| Core clock, top | 8.695 ns (115 MHz) | setup +0.509 ns (slow corner), hold +0.062 ns, met (base variant: setup +0.509 ns, hold +0.071 ns) | sign-off `slack`, run P27 |
+| Shift mode, `scan_en` | 16.0 ns of 40.0 outside | timed at every scan enable and clock-gate test enable: lane 2,011 endpoints, setup +17.269 ns, hold +0.675 ns; top 7,158, setup +12.525 ns, hold +0.569 ns | sign-off `slack` in shift, read on run P26's databases, which run P27 repeats |
+| Timing across the levels | met | func: setup +0.615 ns (+1.351 ns across partitions), hold +0.009 ns (+0.282 ns across partitions); shift: setup +1.611 ns, hold +0.009 ns | `make flat-timing-slow`, `flat-timing-fast`, `flat-timing-shift-slow`, `flat-timing-shift-fast`, run P27 ECO top |
+| Setup / hold uncertainty | 0.26 ns / 0.05 ns | in both levels' SDC | sign-off `sdc`, run P27 |
+| Port budgets | bf 4.5 ns, fb 4.5 ns, ring 16 ns | in the SDC at the mean clock arrival | sign-off `sdc`, `constrained`, run P27 |
+| Port-register skew | 0.5 ns | lane 0.139 ns; top 0.290 ns | sign-off `clocks`, run P27 |
+| Clock slew | 150 ps (typical) | lane 90.4 ps; top 69.5 ps | sign-off `clocks`, run P27 |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels (base top: two slew pins at 2.675 ns against 2.507 and one capacitance pin at 316.7 fF against 300, mended by the ECO stage) | sign-off `electrical`, run P27 |
+| Outline | lane 1,640,000 um2, top 8,330,000 um2 | 1,638,185 um2 (1900.80 x 861.84 um), 8,328,096 um2 (4080.00 x 2041.20 um) | sign-off `goals`, run P27 |
+| Utilization per partition | 52% within 1 point | 52.98% routed | sign-off `placement`; `make floorplan-figures` reads 53.0%, run P27 |
+| Channels between partitions | 30 um | 29.76 um (PLL column excepted) | `make floorplan-figures`, run P27 |
+| PLL halo | no cell, no Metal1-Metal5 signal shape | 0 cells, 0 signal shapes | `make pll-halo`, run P27 ECO top |
+| Clock insertion / skew | 5.1 ns / 0.7 ns | insertion 2.897 to 3.174 ns; skew 0.277 ns; split met (between levels 0.006 ns late end and 0.015 ns skew against 0.1, partition 0.259 ns against 0.3); 0 of 33 SRAM clock pins in the late half | `make clock-tree-check`, run P27 ECO top |
+| Static IR drop | 3% VDD/VSS (1.5% a level), 2% VDDA | VDD 1.03% + 0.33%, VSS 0.79% + 0.41%, VDDA and VSSA 0.01% | `make ir-split`, run P27 ECO top |
+| Analog supply | VDDA, VSSA apart from the core nets | each joins only its north pin and the PLL's pin | `make analog-supply` on the top's LVS extraction, run P27 ECO top |
 | Retire latency | 28 core cycles | 26 over every marker of every run | partition monitor, figure `retire_latency_max_cycles`, run P10 |
-| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P19 (lane) |
-| Frame-end cost | 1,250 core cycles | 1,172 (lane) | bench run `frame_end`, run P19 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P19 |
-| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P19 |
-| Placed cells | 86,797 (specification, Size) | lane 14,077, top 35,284; about 91,590 in all | sign-off `placement`, run P19 |
+| Lost cycles per retire | 32 | 32 for long rows and for rows of 20 samples | bench run `throughput`, run P27 (both levels) |
+| Frame-end cost | 1,250 core cycles | 1,172 (lane), 1,171 (top) | bench run `frame_end`, run P27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20 with the partition bench (96.7% and 80.0% with the design's own bench alone, which binds at a release); top 96.7% and 90.0% | sign-off `mutants`, run P27 |
+| Coverage | 90% of lines and branches | lane lines 100%, branches 99.4%; top 100% and 99.7% | sign-off `coverage`, run P27 |
+| Placed cells | 86,797 (specification, Size) | lane 14,078, top 34,862; about 91,170 in all | sign-off `placement`, run P27 |
 
 The plan gave about 73,000 placed cells. The specification, Section Size,
 corrects the planned size to the counts measured on run P10 and gives their
@@ -115,24 +106,28 @@ input, as its header records.
 | `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `v1.2`, which records run P19: one `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `806d03b`,
-then `make HANDOFF_RUN=P19` for the hand-off views in the same clone. Its
+Release 1.3 is the commit tagged `v1.3`, which records run P27: one `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `4043544`,
+then `make HANDOFF_RUN=P27` for the hand-off views in the same clone. Its
 30 views were built from the databases that sign-off passed, the lane's
-and the ECO top's, and read back at three corners (setup +0.215 ns at the
-slow corner, hold +0.069 ns at the fast corner); the GDS check and the
+and the ECO top's, and read back at three corners (setup +0.509 ns at the
+slow corner, hold +0.062 ns at the fast corner); the GDS check and the
 partition budgets pass (integration notes, Section 2). The manifest names
-the commit as `806d03b...-dirty`, since `--record` had written the run's
+the commit as `4043544...-dirty`, since `--record` had written the run's
 `runs/signoff.csv` into the clone.
 
-Both levels are signed off in that run, `vvp_lane` SIGNOFF PASS (28
-checks) and `vvp` after its ECO stage SIGNOFF PASS (29 checks), and pass
+Both levels are signed off in that run, `vvp_lane` SIGNOFF PASS (29
+checks) and `vvp` after its ECO stage SIGNOFF PASS (30 checks), and pass
 the release bars on the same databases: `signoff run --release` gives
-SIGNOFF PASS with 29 checks for `vvp_lane` and 30 for `vvp` (run P19
-record, Section 8). Every own check passes and `signoff/pending` is
+SIGNOFF PASS with 30 checks for `vvp_lane` and 31 for `vvp` (run P27
+record, Section 5). Every own check passes and `signoff/pending` is
 empty.
+
+Release 1.2 (commit `d0ca994`) recorded run P19, the same RTL with
+`scan_en` held by case analysis in both sign-off modes, so that no
+sign-off mode timed it.
 
 Release 1.1 (tag `v1.1`) recorded run P16, with the own clock-tree check's
 split open and the closure of one `make signoff` not reached. Release 1.0
