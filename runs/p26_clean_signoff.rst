@@ -2,9 +2,9 @@
 .. p26_clean_signoff.rst  Record of runs P25 and P26
 .. ===========================================================================
 
-=================================================================
+==================================================================
 Runs P25 and P26: ``scan_en`` Timed in Shift, Release 1.2's Design
-=================================================================
+==================================================================
 
 1. Runs
 =======

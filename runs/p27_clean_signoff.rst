@@ -2,9 +2,9 @@
 .. p27_clean_signoff.rst  Record of run P27
 .. ===========================================================================
 
-=====================================================
+=======================================================
 Run P27: One Clean Sign-off, ``scan_en`` Timed in Shift
-=====================================================
+=======================================================
 
 1. Run
 ======
