@@ -28,12 +28,14 @@ IR_LANE_ODB     ?= $(CHECKS_LANE)/6_final.odb
 IR_LANE_SPEF    ?= $(LANE_SPEF)
 IR_TOP_ODB      ?= $(CHECKS_TOP)/6_final.odb
 IR_TOP_SPEF     ?= $(TOP_SPEF)
+ANTENNA_LANE_GDS ?= $(CHECKS_LANE)/6_final.gds
+ANTENNA_TOP_GDS  ?= $(CHECKS_TOP)/6_final.gds
 
 .PHONY: checks flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
-        floorplan-figures pll-halo ir-split analog-supply
+        floorplan-figures pll-halo ir-split analog-supply antenna-lane antenna-top antenna-probe
 
 checks: flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
-        floorplan-figures pll-halo ir-split
+        floorplan-figures pll-halo ir-split antenna-lane antenna-top
 
 # ============================================================================
 # Timing across the levels
@@ -74,6 +76,40 @@ ir-split:
 	@rm -f $(CHECKS_DIR)/ir_split_lane.txt
 	@$(CHECKS_RUN) openroad $@-lane $(CHECKS_ROOT)/scripts/ir_split.tcl lane $(IR_LANE_ODB) $(IR_LANE_SPEF) $(CHECKS_DIR)/ir_split_lane.txt
 	@$(CHECKS_RUN) openroad $@-top $(CHECKS_ROOT)/scripts/ir_split.tcl top $(IR_TOP_ODB) $(IR_TOP_SPEF) $(CHECKS_DIR)/ir_split_lane.txt
+
+# ============================================================================
+# Antenna ratios on the GDS
+# ============================================================================
+
+# The kit's antenna deck, with a gate protected at a layer only by a diode
+# or driver that joins it at that layer or below (scripts/gds_antenna.sh).
+# The top's GDS holds the partitions and SRAMs, so it judges the nets that
+# cross their edges.
+antenna-lane:
+	@mkdir -p $(CHECKS_DIR)
+	@bash $(CHECKS_ROOT)/scripts/gds_antenna.sh $(ANTENNA_LANE_GDS) vvp_lane $@ 2>&1 | tee $(CHECKS_DIR)/$@.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+antenna-top:
+	@mkdir -p $(CHECKS_DIR)
+	@bash $(CHECKS_ROOT)/scripts/gds_antenna.sh $(ANTENNA_TOP_GDS) vvp $@ 2>&1 | tee $(CHECKS_DIR)/$@.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The check on a bad input (scripts/gds_antenna_probe.py): it must fail, on
+# the gate without a diode (at x 0.23 um) and on the gate whose diode joins
+# only on Metal2 (at x 40.23 um), and not on the gate whose diode joins on
+# Metal1 (at x 20.23 um).
+antenna-probe:
+	@mkdir -p $(CHECKS_DIR)
+	@$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) $(CHECKS_ROOT)/scripts/gds_antenna_probe.py $(CHECKS_DIR)/antenna_probe.gds
+	@if bash $(CHECKS_ROOT)/scripts/gds_antenna.sh $(CHECKS_DIR)/antenna_probe.gds antenna_probe antenna-probe-run \
+	        > $(CHECKS_DIR)/$@.log 2>&1; then \
+	    echo "$@: FAIL: the check passed the probe"; exit 1; fi
+	@grep -q 'Ant.b_Metal1 gate at 0.23 ' $(CHECKS_DIR)/$@.log || { echo "$@: FAIL: gate A not flagged"; exit 1; }
+	@grep -q 'Ant.b_Metal1 gate at 40.23 ' $(CHECKS_DIR)/$@.log || { echo "$@: FAIL: gate C not flagged"; exit 1; }
+	@! grep -q 'gate at 20.23 ' $(CHECKS_DIR)/$@.log || { echo "$@: FAIL: gate B flagged"; exit 1; }
+	@grep -q '14 items on 2 gates' $(CHECKS_DIR)/$@.log || { echo "$@: FAIL: not 14 items on 2 gates"; exit 1; }
+	@echo "$@: pass (the check failed the probe on gates A and C only)"
 
 # ============================================================================
 # Analog supply in the top's LVS extraction

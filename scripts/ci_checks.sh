@@ -39,6 +39,9 @@ mkdir -p build/ci
 step lane-bench signoff_step build/ci/lane_bench.log signoff/vvp_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/vvp_lane.bench
 step top-bench signoff_step build/ci/top_bench.log signoff/vvp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/vvp.bench
 
+# The GDS antenna check on its probe, where it must fail on two gates
+step antenna-probe make antenna-probe
+
 # Flow of the lane through global placement
 step lane-place make lane-place
 step lane-early signoff_step build/ci/lane_early.log signoff/vvp_lane.toml --early "$(make -s print-LANE_PLACED_ODB)" -j 4

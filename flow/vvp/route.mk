@@ -2,8 +2,11 @@
 # route.mk  ORFS settings of the top level from the clock tree on
 # ============================================================================
 
-# Diodes beside every gate that a partition output drives and beside every
-# signal input pin, since the partitions' abstracts carry no antenna values
+# Diodes beside every signal input pin of the top, every gate that a
+# partition output drives, every input pin of a partition instance and every
+# SRAM signal input pin (block_antennas.tcl, from pre_global_route.tcl),
+# since the partitions' abstracts and the SRAMs' views carry no antenna
+# values
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vvp/pre_global_route.tcl
 export VVP_ANTENNA_SIDE     = top
 

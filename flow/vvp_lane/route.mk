@@ -2,8 +2,10 @@
 # route.mk  ORFS settings of the lane partition from the clock tree on
 # ============================================================================
 
-# Diodes beside every signal input pin, since the partition's abstract
-# carries no antenna values for the top to judge by
+# Diodes beside every signal input pin, every gate that such a pin's net
+# drives and every SRAM signal input pin (block_antennas.tcl), since neither
+# the partition's abstract nor the SRAMs' views carry the gates and metal
+# that a net crossing their edge joins
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 export VVP_ANTENNA_SIDE     = block
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
