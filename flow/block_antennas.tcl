@@ -5,29 +5,35 @@
 # OpenROAD's abstract of a hardened partition and the SRAMs' LEF views carry
 # no model of the gates and metal inside them, so the flow's antenna check
 # cannot judge a net that crosses such an edge. On the GDS, a gate is
-# protected at a metal layer only by a diode or driver that joins it through
-# that layer or a lower one. A diode therefore goes in beside every gate and
-# pin on such a net, before global routing:
-#   partition (VVP_ANTENNA_SIDE = block):
-#     beside each signal input pin of the partition,
-#     beside each gate input that such a pin's net drives;
-#   top (VVP_ANTENNA_SIDE = top):
-#     beside each signal input pin of the top,
-#     beside each gate input that a partition output drives,
-#     beside each signal input pin of a partition instance;
-#   both levels:
-#     beside each signal input pin of an SRAM (RM_IHPSG13_*).
+# protected at a metal layer only by a diffusion (a diode or a driver's
+# drain) that joins it through that layer or a lower one. Before global
+# routing, this script therefore puts
+#   in the partition (VVP_ANTENNA_SIDE = block):
+#     a diode beside each gate input that a signal input pin's net drives;
+#   at the top (VVP_ANTENNA_SIDE = top):
+#     a diode beside each signal input pin of the top,
+#     a diode beside each gate input that a partition output drives,
+#     a diode beside each signal input pin of a partition instance
+#     (the partition's side of that pin has the gate diodes above);
+#   at both levels, at each signal input pin of an SRAM (RM_IHPSG13_*):
+#     where one standard cell drives the net and its only loads are pins of
+#     that SRAM, that cell, moved beside the pins;
+#     otherwise a diode beside the pin (the SRAM clock pins among them).
+# Tied SRAM inputs get a tie cell of their own from the flow. Before the
+# above, up to four neighbouring inputs of one SRAM tied to the same value,
+# within 8 um, share one tie cell, which then goes beside them; this keeps
+# the partition's cell area, with the diodes, at its utilization target.
 # The PLL is left out: its views carry no gates or antenna values.
 #
-# Each diode is put on the free row sites nearest its target and fixed
-# there, so that the legaliser moves the movable cells around it rather than
-# the diode away from its gate. Sites under fixed cells, macros and
-# placement blockages, and sites of diodes already placed, are not free. A
-# diode that lands inside a placement region joins that region's group. The
-# script prints each kind's count and the largest distance from a diode to
-# its target, and lists each diode that lies further than VVP_ANTENNA_REACH
-# um (default 12) from its target. The GDS antenna check (flow/checks.mk)
-# judges the result.
+# Each diode or moved cell is put on the free row sites nearest its target
+# and fixed there (FIRM), so that the legaliser moves the other cells around
+# it rather than it away from its target. Sites under fixed cells, macros
+# and hard placement blockages, and sites already given out here, are not
+# free. A cell that lands inside a placement region joins that region's
+# group. The script prints each kind's count and largest distance from its
+# target, and lists each that lies further than VVP_ANTENNA_REACH um
+# (default 12) from it. The GDS antenna checks (flow/checks.mk) judge the
+# result.
 
 namespace eval vvp_antenna {
     variable rows_by_y
@@ -140,15 +146,13 @@ proc vvp_antenna::free_x {row width target_x} {
     return $best
 }
 
-# Place a fixed diode on the nearest free sites to (x, y) in database units
-# and return its distance from the target in um. Rows are searched outward
-# from the target's y until no nearer site can remain.
-proc vvp_antenna::place {block master net x y name} {
+# The nearest free sites to (x, y), in database units, for a cell of the
+# given width: {x y orientation row_index distance_um}. Rows are searched
+# outward from the target's y until no nearer site can remain.
+proc vvp_antenna::find_site {width x y name} {
     variable rows_by_y
     variable ys
-    variable taken
     variable dbu
-    set width [$master getWidth]
     set best ""
     set best_distance 0
     set count [llength $ys]
@@ -189,14 +193,24 @@ proc vvp_antenna::place {block master net x y name} {
     if {$best eq ""} {
         error "block_antennas: no free site for $name"
     }
-    lassign $best row_x row_y orient index
-    set inst [odb::dbInst_create $block $master $name]
+    return [concat $best [expr {$best_distance / double($dbu)}]]
+}
+
+# Fix an instance on the nearest free sites to (x, y) and return its
+# distance from the target in um. An instance inside a placement region
+# joins that region's group, and leaves any other.
+proc vvp_antenna::fix_at {block inst x y} {
+    variable taken
+    set width [[$inst getMaster] getWidth]
+    lassign [vvp_antenna::find_site $width $x $y [$inst getName]] row_x row_y orient index distance
     $inst setOrient $orient
     $inst setLocation $row_x $row_y
     $inst setPlacementStatus FIRM
-    [$inst findITerm A] connect $net
     lappend taken($index) [list $row_x [expr {$row_x + $width}]]
-    # A diode inside a placement region joins its group
+    set old_group [$inst getGroup]
+    if {$old_group ne "NULL"} {
+        $old_group removeInst $inst
+    }
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} {
@@ -210,12 +224,105 @@ proc vvp_antenna::place {block master net x y name} {
             }
         }
     }
-    return [expr {$best_distance / double($dbu)}]
+    return $distance
 }
 
 proc vvp_antenna::centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
                  [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The cell that drives SRAM inputs alone: the net's one driver, a placed
+# standard cell, with pins of one SRAM as its only loads and no port or
+# clock on the net. Such a cell goes beside the pins in place of a diode,
+# since its own drain diffusion then joins them on the lowest metal. ""
+# otherwise.
+proc vvp_antenna::sole_driver {net} {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set driver ""
+    set owner ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {$driver ne ""} {
+                return ""
+            }
+            set driver $iterm
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] ||
+            [string match -nocase *CLK* [[$iterm getMTerm] getName]]} {
+            return ""
+        }
+        if {$owner eq ""} {
+            set owner $inst
+        } elseif {$owner ne $inst} {
+            return ""
+        }
+    }
+    if {$driver eq "" || $owner eq ""} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        return ""
+    }
+    return $driver
+}
+
+# The flow gives each tied SRAM input a tie cell of its own. Up to
+# group_size neighbouring inputs of one SRAM tied to the same value, their
+# pins within span database units, share the first one's tie cell, which
+# then goes beside them; the other tie cells are removed. Returns the
+# number removed.
+proc vvp_antenna::share_ties {block span group_size} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || ![vvp_antenna::is_signal $net]} {
+                continue
+            }
+            set driver [vvp_antenna::sole_driver $net]
+            if {$driver eq "" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            set tie_master [[[$driver getInst] getMaster] getName]
+            if {![string match sg13g2_tie* $tie_master]} {
+                continue
+            }
+            lassign [vvp_antenna::centre [$iterm getBBox]] x y
+            lappend tied [list $tie_master $y $x $iterm $net [$driver getInst]]
+        }
+        # By value, then edge (y), then x along it (lsort is stable)
+        set tied [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $tied]]]
+        set group_net ""
+        foreach pin $tied {
+            lassign $pin tie_master y x iterm net tie
+            if {$group_net ne "" && $tie_master eq $group_master && $y == $group_y &&
+                $x - $group_x <= $span && $members < $group_size} {
+                $iterm disconnect
+                $iterm connect $group_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr members
+                incr removed
+                continue
+            }
+            set group_net $net
+            set group_master $tie_master
+            set group_y $y
+            set group_x $x
+            set members 1
+        }
+    }
+    return $removed
 }
 
 proc vvp_antenna::is_signal {net} {
@@ -236,7 +343,8 @@ proc vvp_antenna::add {} {
     set reach [expr {[info exists ::env(VVP_ANTENNA_REACH)] ? $::env(VVP_ANTENNA_REACH) : 12.0}]
     vvp_antenna::init_rows $block
 
-    # Targets as {kind net x y}, in database units
+    # Targets as {kind net x y}, in database units. A diode goes beside each
+    # target, but for kind driver, whose driving cell is moved there instead.
     set targets {}
     set input_nets {}
     foreach bterm [$block getBTerms] {
@@ -247,14 +355,20 @@ proc vvp_antenna::add {} {
         if {[llength [$net getITerms]] == 0} {
             continue
         }
-        lassign [vvp_antenna::centre [$bterm getBBox]] x y
-        lappend targets [list pin $net $x $y]
         lappend input_nets $net
+        if {$side eq "top"} {
+            lassign [vvp_antenna::centre [$bterm getBBox]] x y
+            lappend targets [list pin $net $x $y]
+        }
     }
     set gate_nets {}
     if {$side eq "block"} {
         set gate_nets $input_nets
     }
+    set shared [vvp_antenna::share_ties $block [expr {8 * [$block getDbUnitsPerMicron]}] 4]
+    puts "block_antennas: $shared SRAM tie cells removed, their inputs sharing a neighbour's"
+    set driven [dict create]
+    set driven_net [dict create]
     foreach inst [$block getInsts] {
         set inst_master [$inst getMaster]
         set name [$inst_master getName]
@@ -270,11 +384,32 @@ proc vvp_antenna::add {} {
             }
             if {[$iterm isInputSignal]} {
                 lassign [vvp_antenna::centre [$iterm getBBox]] x y
-                lappend targets [list [expr {$is_lane ? "partition" : "sram"}] $net $x $y]
+                if {$is_lane} {
+                    lappend targets [list partition $net $x $y]
+                } elseif {[vvp_antenna::sole_driver $net] ne ""} {
+                    # One target a driven net, at the mean of its pins
+                    set key [$net getName]
+                    dict lappend driven $key [list $x $y]
+                    dict set driven_net $key $net
+                } else {
+                    lappend targets [list sram $net $x $y]
+                }
             } elseif {$is_lane && [$iterm isOutputSignal] && $side eq "top"} {
                 lappend gate_nets $net
             }
         }
+    }
+    dict for {key points} $driven {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            lassign $point x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $points]
+        lappend targets [list driver [dict get $driven_net $key] \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
     foreach net $gate_nets {
         foreach sink [$net getITerms] {
@@ -293,24 +428,36 @@ proc vvp_antenna::add {} {
     }
 
     set index 0
-    set counts [dict create pin 0 partition 0 sram 0 gate 0]
-    set farthest [dict create pin 0.0 partition 0.0 sram 0.0 gate 0.0]
+    set kinds {pin partition gate sram driver}
+    set counts [dict create]
+    set farthest [dict create]
+    foreach kind $kinds {
+        dict set counts $kind 0
+        dict set farthest $kind 0.0
+    }
     set far {}
     foreach target $targets {
         lassign $target kind net x y
-        set distance [vvp_antenna::place $block $master $net $x $y "boundary_antenna_$index"]
-        incr index
+        if {$kind eq "driver"} {
+            set inst [[vvp_antenna::sole_driver $net] getInst]
+        } else {
+            set inst [odb::dbInst_create $block $master "boundary_antenna_$index"]
+            [$inst findITerm A] connect $net
+            incr index
+        }
+        set distance [vvp_antenna::fix_at $block $inst $x $y]
         dict incr counts $kind
         if {$distance > [dict get $farthest $kind]} {
             dict set farthest $kind $distance
         }
         if {$distance > $reach} {
-            lappend far [format "%s diode on %s %.1f um from its target" $kind [$net getName] $distance]
+            lappend far [format "%s target on %s: %.1f um away" $kind [$net getName] $distance]
         }
     }
-    foreach kind {pin partition sram gate} {
-        puts [format "block_antennas: %5d diodes beside %-9s targets, farthest %.2f um" \
-            [dict get $counts $kind] $kind [dict get $farthest $kind]]
+    foreach kind $kinds {
+        puts [format "block_antennas: %5d %-7s beside %-9s targets, farthest %.2f um" \
+            [dict get $counts $kind] [expr {$kind eq "driver" ? "drivers" : "diodes"}] \
+            [expr {$kind eq "driver" ? "sram" : $kind}] [dict get $farthest $kind]]
     }
     if {$index == 0} {
         error "block_antennas: no boundary antenna diode was placed"
@@ -318,7 +465,7 @@ proc vvp_antenna::add {} {
     foreach line $far {
         puts "block_antennas: $line"
     }
-    puts "block_antennas: [llength $far] diodes lie more than $reach um from their targets"
+    puts "block_antennas: [llength $far] diodes or cells lie more than $reach um from their targets"
 
     global_connect
     detailed_placement

@@ -32,10 +32,10 @@ ANTENNA_LANE_GDS ?= $(CHECKS_LANE)/6_final.gds
 ANTENNA_TOP_GDS  ?= $(CHECKS_TOP)/6_final.gds
 
 .PHONY: checks flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
-        floorplan-figures pll-halo ir-split analog-supply antenna-lane antenna-top antenna-probe
+        floorplan-figures pll-halo ir-split analog-supply antenna-lane antenna-lane-loaded antenna-top antenna-probe
 
 checks: flat-timing-slow flat-timing-fast flat-timing-shift-slow flat-timing-shift-fast clock-tree-check \
-        floorplan-figures pll-halo ir-split antenna-lane antenna-top
+        floorplan-figures pll-halo ir-split antenna-lane antenna-lane-loaded antenna-top
 
 # ============================================================================
 # Timing across the levels
@@ -88,6 +88,18 @@ ir-split:
 antenna-lane:
 	@mkdir -p $(CHECKS_DIR)
 	@bash $(CHECKS_ROOT)/scripts/gds_antenna.sh $(ANTENNA_LANE_GDS) vvp_lane $@ 2>&1 | tee $(CHECKS_DIR)/$@.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The partition's GDS with a wire of 1000 um2 on each signal input pin, as a
+# top might route it (scripts/gds_antenna_load.py): every gate that an input
+# reaches before a diode or driver joins it then breaks the limit, whatever
+# route the top gives the net. The partition's run gives it 25 minutes in.
+antenna-lane-loaded:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECKS_RUN) openroad $@-pins $(CHECKS_ROOT)/scripts/lane_input_pins.tcl $(UTILIZATION_ODB) $(CHECKS_DIR)/$@.pins
+	@$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) $(CHECKS_ROOT)/scripts/gds_antenna_load.py $(ANTENNA_LANE_GDS) vvp_lane \
+	    $(CHECKS_DIR)/$@.pins $(CHECKS_DIR)/$@.gds
+	@bash $(CHECKS_ROOT)/scripts/gds_antenna.sh $(CHECKS_DIR)/$@.gds vvp_lane $@ 2>&1 | tee $(CHECKS_DIR)/$@.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 antenna-top:
