@@ -2,11 +2,11 @@
 # route.mk  ORFS settings of the top level from the clock tree on
 # ============================================================================
 
-# Diodes beside every signal input pin of the top, every gate that a
-# partition output drives, every input pin of a partition instance and every
-# SRAM signal input pin (block_antennas.tcl, from pre_global_route.tcl),
-# since the partitions' abstracts and the SRAMs' views carry no antenna
-# values
+# Diodes beside every signal input pin of the top and every gate that it
+# drives, every gate that a partition output drives, every input pin of a
+# partition instance and every SRAM signal input pin (block_antennas.tcl and
+# pre_global_route.tcl), since the partitions' abstracts, the SRAMs' views
+# and the top's own LEF view carry no antenna values
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vvp/pre_global_route.tcl
 export VVP_ANTENNA_SIDE     = top
 

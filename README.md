@@ -103,6 +103,8 @@ input, as its header records.
 | `make clock-tree-check` | insertion from the PLL pin and skew across the levels against their split |
 | `make floorplan-figures`, `make pll-halo` | utilization per partition, channel widths, the PLL halo |
 | `make ir-split` | IR drop of each level against its share, and `VDDA` |
+| `make antenna-lane`, `make antenna-lane-loaded`, `make antenna-top` | the kit's antenna rules on the GDS, with a gate protected at a layer only by a diode or driver that joins it at that layer or below: the partition alone, the partition with a 1,000 um2 wire on each input pin as a top might route it, and the top with the partitions and SRAMs inside it; any item fails |
+| `make antenna-probe` | that antenna check on a generated three-gate GDS, where it must fail on the two gates whose protection joins too high |
 | `make analog-supply` | after the top's sign-off: `VDDA` and `VSSA` in its LVS extraction each join only their north pin and the PLL's pin |
 | `make handoff-check`, `make handoff-budgets` | the hand-off views read back: the top timed on the partition's and PLL's LEF and Liberty at each corner, the assembled GDS opened and counted, and the partition's port budgets against flat timing |
 
