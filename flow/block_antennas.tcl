@@ -11,7 +11,9 @@
 #   in the partition (VVP_ANTENNA_SIDE = block):
 #     a diode beside each gate input that a signal input pin's net drives;
 #   at the top (VVP_ANTENNA_SIDE = top):
-#     a diode beside each signal input pin of the top,
+#     a diode beside each signal input pin of the top and each gate input
+#     that it drives (the top's LEF view carries no antenna values for the
+#     chip either),
 #     a diode beside each gate input that a partition output drives,
 #     a diode beside each signal input pin of a partition instance
 #     (the partition's side of that pin has the gate diodes above);
@@ -32,8 +34,10 @@
 # free. A cell that lands inside a placement region joins that region's
 # group. The script prints each kind's count and largest distance from its
 # target, and lists each that lies further than VVP_ANTENNA_REACH um
-# (default 12) from it. The GDS antenna checks (flow/checks.mk) judge the
-# result.
+# (default 12) from it. After global routing, whose repairs insert and move
+# cells, post_global_route.tcl sources this script again to add the diodes
+# then missing (vvp_antenna::top_up). The GDS antenna checks
+# (flow/checks.mk) judge the result.
 
 namespace eval vvp_antenna {
     variable rows_by_y
@@ -329,6 +333,168 @@ proc vvp_antenna::is_signal {net} {
     return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
 
+# Nets whose gates get a diode beside them: in the partition, the nets of
+# its signal input pins; at the top, those of the top's signal input pins
+# (the top is a hardened block of the chip, with no antenna values in its
+# LEF view either) and those that partition outputs drive.
+proc vvp_antenna::gate_nets {block} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && [vvp_antenna::is_signal $net]} {
+            lappend nets $net
+        }
+    }
+    if {$::env(VVP_ANTENNA_SIDE) eq "top"} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "vvp_lane"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && [vvp_antenna::is_signal $net]} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Standard-cell instances with a gate input on the net, diodes aside
+proc vvp_antenna::gates {net} {
+    set insts {}
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set name [[$inst getMaster] getName]
+        if {![$sink isInputSignal] || [[$inst getMaster] isBlock] || $name eq "sg13g2_antennanp"} {
+            continue
+        }
+        lappend insts $inst
+    }
+    return $insts
+}
+
+# A diode target beside a gate, abutting its east edge
+proc vvp_antenna::gate_target {net inst master} {
+    set box [$inst getBBox]
+    return [list gate $net [expr {[$box xMax] + [$master getWidth] / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Manhattan gap between two boxes, in database units
+proc vvp_antenna::gap {a b} {
+    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+    return [expr {$dx + $dy}]
+}
+
+# Whether a diode on the net, or with drivers also the net's driving cell,
+# lies within limit database units of the box
+proc vvp_antenna::protected {net box limit drivers} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set is_diode [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+        set is_driver [expr {$drivers && [$iterm isOutputSignal] && ![[$inst getMaster] isBlock]}]
+        if {($is_diode || $is_driver) && [vvp_antenna::gap [$inst getBBox] $box] <= $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# After global routing and its repairs, which insert and move cells (hold
+# buffers on partition inputs among them), each gate and SRAM input that
+# the targets above cover and that has no diode (or, for an SRAM input, no
+# diode or driver) near it gets one: within 4 um of a gate's box, 20 um of
+# an SRAM pin. The gates on those nets are fixed first (FIRM), so the
+# placement must be legal when this runs; the caller legalises the rest
+# and routes the diodes.
+proc vvp_antenna::top_up {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set dbu [$block getDbUnitsPerMicron]
+    # The gates stay where they are from here on, so that the legaliser
+    # moves their neighbours, not them, away from the new diodes. Placement
+    # must be legal when this runs.
+    set held 0
+    foreach net [vvp_antenna::gate_nets $block] {
+        foreach inst [vvp_antenna::gates $net] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                incr held
+            }
+        }
+    }
+    vvp_antenna::init_rows $block
+    set targets {}
+    foreach net [vvp_antenna::gate_nets $block] {
+        foreach inst [vvp_antenna::gates $net] {
+            if {![vvp_antenna::protected $net [$inst getBBox] [expr {4 * $dbu}] 0]} {
+                lappend targets [vvp_antenna::gate_target $net $inst $master]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || ![vvp_antenna::is_signal $net]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            if {![vvp_antenna::protected $net $box [expr {20 * $dbu}] 1]} {
+                lassign [vvp_antenna::centre $box] x y
+                lappend targets [list sram $net $x $y]
+            }
+        }
+    }
+    set counts [dict create gate 0 sram 0]
+    set farthest 0.0
+    set index 0
+    foreach target $targets {
+        lassign $target kind net x y
+        set inst [odb::dbInst_create $block $master "route_antenna_$index"]
+        [$inst findITerm A] connect $net
+        incr index
+        dict incr counts $kind
+        set farthest [expr {max($farthest, [vvp_antenna::fix_at $block $inst $x $y])}]
+    }
+    puts [format "block_antennas: after global routing, %d gates fixed, %d diodes beside gates and %d beside SRAM inputs, farthest %.2f um" \
+        $held [dict get $counts gate] [dict get $counts sram] $farthest]
+}
+
+# Prints how many gates on the nets above lie more than 4 um from every
+# diode on their net, and the largest such gap, once placement is legal
+proc vvp_antenna::report_gaps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gates 0
+    set apart 0
+    set largest 0
+    foreach net [vvp_antenna::gate_nets $block] {
+        foreach inst [vvp_antenna::gates $net] {
+            incr gates
+            set best ""
+            foreach iterm [$net getITerms] {
+                set diode [$iterm getInst]
+                if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
+                    set gap [vvp_antenna::gap [$diode getBBox] [$inst getBBox]]
+                    set best [expr {$best eq "" ? $gap : min($best, $gap)}]
+                }
+            }
+            if {$best eq "" || $best > 4 * $dbu} {
+                incr apart
+                set largest [expr {$best eq "" ? "none" : max($largest, $best)}]
+            }
+        }
+    }
+    puts [format "block_antennas: %d of %d gates more than 4 um from a diode on their net, largest gap %s um" \
+        $apart $gates [expr {$largest eq "none" ? "(no diode)" : $largest / double($dbu)}]]
+}
+
 proc vvp_antenna::add {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -361,10 +527,7 @@ proc vvp_antenna::add {} {
             lappend targets [list pin $net $x $y]
         }
     }
-    set gate_nets {}
-    if {$side eq "block"} {
-        set gate_nets $input_nets
-    }
+    set gate_nets [vvp_antenna::gate_nets $block]
     set shared [vvp_antenna::share_ties $block [expr {8 * [$block getDbUnitsPerMicron]}] 4]
     puts "block_antennas: $shared SRAM tie cells removed, their inputs sharing a neighbour's"
     set driven [dict create]
@@ -394,8 +557,6 @@ proc vvp_antenna::add {} {
                 } else {
                     lappend targets [list sram $net $x $y]
                 }
-            } elseif {$is_lane && [$iterm isOutputSignal] && $side eq "top"} {
-                lappend gate_nets $net
             }
         }
     }
@@ -412,18 +573,8 @@ proc vvp_antenna::add {} {
             [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
     foreach net $gate_nets {
-        foreach sink [$net getITerms] {
-            if {![$sink isInputSignal]} {
-                continue
-            }
-            set sink_inst [$sink getInst]
-            if {[[$sink_inst getMaster] isBlock]} {
-                continue
-            }
-            # Beside the gate, abutting its east edge
-            set box [$sink_inst getBBox]
-            lappend targets [list gate $net [expr {[$box xMax] + [$master getWidth] / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        foreach sink_inst [vvp_antenna::gates $net] {
+            lappend targets [vvp_antenna::gate_target $net $sink_inst $master]
         }
     }
 
@@ -472,4 +623,11 @@ proc vvp_antenna::add {} {
     check_placement -verbose
 }
 
-vvp_antenna::add
+# Sourced with vvp_antenna_step set to top_up (post_global_route.tcl), the
+# script adds the diodes that global routing's repairs left missing;
+# otherwise it places the diodes and moves the drivers above.
+if {[info exists ::vvp_antenna_step] && $::vvp_antenna_step eq "top_up"} {
+    vvp_antenna::top_up
+} else {
+    vvp_antenna::add
+}

@@ -14,5 +14,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+# Diodes that the repairs since the boundary diodes went in left missing,
+# beside gates that stay where they are (block_antennas.tcl)
+set ::vvp_antenna_step top_up
+source $::env(VVP_ROOT)/flow/block_antennas.tcl
+detailed_placement
+check_placement -verbose
+vvp_antenna::report_gaps
 global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,7 +1,6 @@
 # ============================================================================
 # pre_global_route.tcl  Top capacity settings, SRAM output buffers, setup
-#                       margin, then the boundary diodes and the diodes at
-#                       the gates behind the top's input pins
+#                       margin, then the boundary diodes
 # ============================================================================
 
 # The flow applies FASTROUTE_TCL at the floorplan only, and the database
@@ -121,44 +120,3 @@ puts "pre_global_route: slow-corner wire capacitance at $vvp_slow_cap_scale time
 
 source $::env(VVP_ROOT)/flow/block_antennas.tcl
 
-# ----------------------------------------------------------------------------
-# Diodes beside the gates that the top's input pins drive
-# ----------------------------------------------------------------------------
-
-# The top is a hardened block of the chip, and its LEF view carries no
-# antenna values either, so a chip-level wire on one of its input pins
-# counts against the top's gates behind the pin. As inside the partitions,
-# each gate input on an input pin's net gets a diode beside it, placed and
-# fixed by block_antennas.tcl's procedures on the sites still free.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set input_gate_diodes 0
-set input_gate_farthest 0.0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || ![vvp_antenna::is_signal $net]} {
-        continue
-    }
-    foreach sink [$net getITerms] {
-        set sink_inst [$sink getInst]
-        if {![$sink isInputSignal] || [[$sink_inst getMaster] isBlock] ||
-            [[$sink_inst getMaster] getName] eq "sg13g2_antennanp"} {
-            continue
-        }
-        set box [$sink_inst getBBox]
-        set diode [odb::dbInst_create $block $diode_master "input_gate_antenna_$input_gate_diodes"]
-        [$diode findITerm A] connect $net
-        set distance [vvp_antenna::fix_at $block $diode \
-            [expr {[$box xMax] + [$diode_master getWidth] / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set input_gate_farthest [expr {max($input_gate_farthest, $distance)}]
-        incr input_gate_diodes
-    }
-}
-puts [format "pre_global_route: %d diodes beside gates that top input pins drive, farthest %.2f um" \
-    $input_gate_diodes $input_gate_farthest]
-if {$input_gate_diodes == 0} {
-    error "pre_global_route: no gate on a top input pin's net"
-}
-global_connect
-detailed_placement
-check_placement -verbose
