@@ -222,6 +222,26 @@ the edge (y on the west and east edges, x on the north and south edges).
 
 .. include:: integration_pins.rst
 
+3.3 Antenna protection
+----------------------
+
+The LEF view of ``vvp`` carries no antenna values (no gate or diffusion
+area on its pins), so a chip-level route on a pin cannot be judged from it.
+Inside the block, every gate that a signal input pin's net reaches has an
+``sg13g2_antennanp`` diode beside it, placed and fixed before global
+routing and topped up after the global route's repairs, so that the diode
+joins the gate on the lowest metal; each signal input pin also has a diode
+beside it. The same holds one level down, at every input pin of each
+partition and at every SRAM input (there, a tied or singly driven input has
+its tie cell or driver beside the pin instead of a diode). Output pins are
+driven by standard cells inside the block.
+
+The layout is judged with the kit's antenna deck changed so that a gate
+counts as protected at a metal layer only by a diode or driver that joins
+it at that layer or below (``make antenna-top``, ``make antenna-lane``,
+``make antenna-lane-loaded``); the README gives the figures of the last
+run.
+
 4. Supplies
 ===========
 
