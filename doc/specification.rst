@@ -490,6 +490,12 @@ In run P16 the routed lane holds 14,064 placed cells (sign-off's
 stage 35,310 (sign-off's figure for the top's own cells, the two ECO
 buffers among them). The placed total is then about 91,570 cells.
 
+In run P28 the routed lane holds 13,598 placed cells and the routed top
+(base variant) 36,167, about 90,560 in all. Neighbouring tied SRAM inputs
+there share one tie cell (592 fewer a partition), and each gate and SRAM
+input behind a partition, SRAM or top input pin has a diode or its driver
+beside it (integration notes, Section 3.3).
+
 The plan did not count three kinds of cell. Every flip-flop of the kit has
 a reset pin, so each storage flip-flop without a reset (FIFO entries, view
 words, table staging) gets a tie cell, about one in five of all cells. The

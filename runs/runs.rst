@@ -578,6 +578,32 @@ figures of the routed lane are sign-off's, at every corner.
      - 0
      - 8,328,096 um2
      - 34,862
+   * - P28
+     - ``vvp_lane``
+     - make signoff of ``b3b69a2`` (antenna diodes and moved SRAM
+       drivers) from a clean clone: SIGNOFF PASS (29); GDS antenna checks
+       0 items, alone and with 1,000 um2 on each input pin
+     - +0.451
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,638,185 um2, 52.76%
+     - 13,598
+   * - P28
+     - ``vvp`` (base)
+     - the same run: pre-check failed ``electrical`` (``u_pll/LOCK``
+       121.7 fF); ECO stage stopped, its route held at 1,098 violations;
+       sign-off of the base top FAIL on ``electrical`` alone (29 passed);
+       GDS antenna check 0 items; flat fast hold -0.006 ns and the clock
+       tree's split missed
+     - +0.256
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 8,328,096 um2
+     - 36,167
 
 2. Records
 ==========
@@ -612,3 +638,5 @@ figures of the routed lane are sign-off's, at every corner.
   sign-off reads it
 * P27: one clean make signoff of that design, both levels signed off,
   release 1.3
+* P28: antenna protection at partition, SRAM and top input pins; the
+  partition signs off, the top does not (ECO stage stopped)

@@ -19,7 +19,12 @@
 #
 # The check fails when the deck cannot be made or run, when KLayout stops
 # short of its last rule or writes no report, and when the report holds any
-# item. Each item is printed with its rule and location.
+# item. Each item is printed with its rule, location and ratio.
+#
+# Seen to fail on bad inputs: on the generated probe of make antenna-probe
+# (14 items on its two unprotected gates), and through make
+# antenna-lane-loaded on the partition built from e60edab (34 items on 8
+# gates, ratio up to 9,320; run P28 record, Section 1).
 set -uo pipefail
 
 if [ $# -ne 3 ]; then

@@ -9,38 +9,42 @@ table, the readout merger, the output FIFO, the register-ring root and the PLL
 black box. Four copies of the hardened lane partition `vvp_lane`, each with
 four 512x32 two-port SRAMs, do the mapping and the max-write view stores.
 
-![Routed top level, run P27 (ECO)](runs/vvp_routed.png)
+![Routed top level, run P28 (base)](runs/vvp_routed.png)
 
-![Routed lane partition, run P27](runs/vvp_lane_routed.png)
+![Routed lane partition, run P28](runs/vvp_lane_routed.png)
 
-**Status: release 1.3, run P27. Both levels are signed off from one `make
-signoff` from a clean clone, with `scan_en` timed in the shift mode at both
-levels, the input FIFOs' crossing row narrowed to what its reason covers,
-and each mode's hand-off SDC written from the files that sign-off reads for
-it. Every own check passes, `signoff run --release` passes on both levels,
-and `signoff/pending` is empty.**
+**Status: run P28, commit `b3b69a2`. The design now has antenna
+protection at every partition, SRAM and top input pin, and the GDS
+antenna checks pass on the partition and the routed top. The partition
+signs off; the top does not in this run. Release 1.3 (run P27, tag
+`v1.3`) is the last release and does not have this protection: its ECO
+top breaks the antenna rule at three partition inputs when a gate counts as
+protected only by a diffusion joined at or below the layer judged.**
 
-Run P27 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
-TOP_JOBS=10` from a clean clone of commit `4043544` into an empty build
-folder, then `make ORFS_CORES=8 HANDOFF_RUN=P27` for the hand-off views in
-the same clone. Record in [runs/](runs/runs.rst), run P27 (runs P25 and
-P26 for the changes and the ECO stage's repairs that led to it).
+Run P28 ran `make signoff SIGNOFF_FLAGS=--record ORFS_CORES=8 JOBS=4
+TOP_JOBS=10` from a clean clone of commit `b3b69a2` into an empty build
+folder. Record in [runs/](runs/runs.rst), run P28.
 
 * The lane partition `vvp_lane`: **SIGNOFF PASS** (29 checks), setup
-  +0.591 ns, hold +0.037 ns; `scan_en` reaches 2,011 endpoints in shift,
-  worst setup +17.269 ns and hold +0.675 ns (read on run P26's
-  databases, whose DEF and netlist are identical).
-* The top `vvp` from the flow (base variant): setup +0.509 ns, hold
-  +0.071 ns; two slew pins and one capacitance pin over their limits
-  started the ECO stage (two drive buffers, two floor delay stages
-  removed, the geometry table's clock pin moved one buffer up).
-* The top after its ECO stage: **SIGNOFF PASS** (30 checks), setup
-  +0.509 ns, hold +0.062 ns; `scan_en` reaches 7,158 endpoints in shift,
-  worst setup +12.525 ns and hold +0.569 ns (read on run P26's ECO
-  top, whose DEF and netlist are identical).
-* The own checks pass, flat timing in func and in shift among them, and
-  the 30 hand-off views are read back at three corners (integration notes,
-  Section 2).
+  +0.451 ns, hold +0.034 ns, 13,598 placed cells, utilization 52.76%.
+* The top `vvp` (base variant): **not signed off**. Sign-off's timing
+  group failed `electrical` on one pin, `u_pll/LOCK` at 121.7 fF against
+  100 fF (slow corner), which started the ECO stage; its detailed route
+  held at 1,098 violations and was stopped, so the top stayed at base.
+  Its sign-off passed every other check (29), `antenna`, `drc` and `lvs`
+  among them: setup +0.256 ns, hold +0.041 ns, 36,167 placed cells.
+* Misses of the base top, each with its figure: `u_pll/LOCK` 121.7 fF
+  against 100 fF (sign-off `electrical`); flat hold -0.006 ns in func and
+  in shift at the fast corner (`make flat-timing-fast`,
+  `flat-timing-shift-fast`); the clock tree's split between the levels,
+  insertion 0.173 ns and skew 0.180 ns against 0.1 ns (`make
+  clock-tree-check`). The ECO stage is the step that mends such a top
+  (run P27 record, Section 3.2); it did not finish here.
+* The antenna checks on the GDS, with a gate protected at a layer only by
+  a diode or driver joined at that layer or below: partition 0 items,
+  partition with a 1,000 um2 wire on each input pin 0 items, routed base
+  top (partitions and SRAMs inside) 0 items (`make antenna-lane`,
+  `antenna-lane-loaded`, `antenna-top`, run P28).
 
 The power and area recovery of runs P20 to P24 is not in this design: it
 did not give a top that signs off, and it stands as it was at commit
@@ -53,9 +57,10 @@ landed since, with its reason: the ring node now sees the core reset on
 ## Targets
 
 The targets of the requirements are listed against the figures of run P27
-(one `make signoff` from a clean clone of commit `4043544`). Each figure
-names the check that produced it; the top's are the ECO top's unless
-marked.
+(one `make signoff` from a clean clone of commit `4043544`, release 1.3),
+the last run that signed off both levels. Each figure names the check that
+produced it; the top's are the ECO top's unless marked. Run P28's figures
+for the current design are in the status above and in its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
